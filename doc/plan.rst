@@ -408,7 +408,10 @@ acknowledge handshake with two-flop synchronizers, with the address, write data 
 registers that have no reset. Only the request, acknowledge and state registers are reset, so a reset on one side in
 mid-transfer cannot change what the other side is committing. The node watches the synchronized reset of the sclk
 domain until it answers a frame, and answers with an error code if that domain is or was in reset. A reset of rclk
-alone keeps the configuration.
+alone keeps the configuration. The bridge at the sclk end selects the addressed track's read data with a registered copy
+of the address's track bits and registers them on every cycle ahead of its read mux, so that only 16 wires cross the
+SRAM column and they end in a register of their own; an access takes five sclk cycles from the synchronized request to
+the acknowledge.
 
 Clocks, resets and modes
 ------------------------

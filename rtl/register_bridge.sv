@@ -1,5 +1,5 @@
 // Register bridge on sclk, the far end of the ring node's handshake. Once the synchronized request is seen, the
-// bridge copies the node's address, data and write flag, makes the access over the next three cycles and raises the
+// bridge copies the node's address, data and write flag, makes the access over the next four cycles and raises the
 // acknowledge with read data and status, which it holds until the request falls. It owns ID, passes 0x40 to 0x7F to
 // the partitions and everything else to the retiming unit. A request still raised when the bridge leaves reset is
 // answered with status 1 and no access, so that a node which missed a short reset still gets its answer.
@@ -40,6 +40,7 @@ module register_bridge (
         IDLE,
         ADDRESS,
         SETTLE,
+        GATHER,
         READ,
         DONE
     } state_t;
@@ -98,6 +99,19 @@ module register_bridge (
     assign reg_addr = address;
     assign reg_wdata = wdata;
 
+    // the partitions' read data, selected and registered on their way
+    // The partitions stand across the die from the bridge, beyond the SRAM column. The track's read data are selected
+    // by a copy of the address's track bits and registered, on every cycle and with no other condition, so that only
+    // one track's 16 bits cross the column, as a path of their own, and the read mux below sees only local inputs.
+    // Neither register has a reset, like the read data they feed.
+    logic [1:0]  track_q;
+    logic [15:0] track_rdata_q;
+
+    always_ff @(posedge clk) begin
+        track_q <= address[5:4];
+        track_rdata_q <= sts_rdata[16*track_q +: 16];
+    end
+
     // decode
     logic        id_access;
     logic        track_access;
@@ -111,7 +125,7 @@ module register_bridge (
     assign track_access = (address[7:6] == 2'b01) & (address[3:0] <= 4'd5);
     assign unit_access = ~id_access & (address[7:6] != 2'b01);
     assign track = address[5:4];
-    assign track_rdata = sts_rdata[16*track +: 16];
+    assign track_rdata = track_rdata_q;
     assign mapped = id_access | track_access | (unit_access & reg_hit);
 
     always_comb begin
@@ -150,8 +164,9 @@ module register_bridge (
     end
 
     // sequence
-    // The copies settle in ADDRESS and the write strobes go out in SETTLE. In READ the read data are valid, two
-    // cycles after the address settled.
+    // The copies settle in ADDRESS, and track_q and the write strobes in SETTLE. The partitions' read data for the
+    // address leave them in GATHER, and the track's stand in track_rdata_q in READ, where the read data are valid,
+    // three cycles after the address settled.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state <= RESTART;
@@ -186,6 +201,10 @@ module register_bridge (
                 end
 
                 SETTLE: begin
+                    state <= GATHER;
+                end
+
+                GATHER: begin
                     state <= READ;
                 end
 
