@@ -21,6 +21,9 @@ PNR_RUN = $(PNR_EXE) -exit -no_init -threads $(TOOL_THREADS)
 track_channel_TOOL_ARGS = CTS_TOOL_ARGS="-max_slew 0.15 -max_skew 0.15"
 yachats_tr_TOOL_ARGS = CTS_TOOL_ARGS="-max_slew 0.15 -max_skew 0.2 -no_gate_clones" GRT_TOOL_ARGS="-early_end 0"
 
+# the routed ECO's sizing pass: laypnr's setup repair would otherwise move cells under the wires
+ECO_TOOL_ARGS = -skip_cell_moves
+
 # pictures and DEF reads: OpenROAD, which can't read laypnr's .odb
 VIEWER_RUN = QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads $(TOOL_THREADS)
 
