@@ -2,7 +2,7 @@
 # Products go to build/flow/LEVEL; each stage restarts from the saved database of the one before.
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD := $(abspath build/flow)
+FLOW_BUILD ?= $(abspath build/flow)
 include tools/tools.mk
 
 json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1])).get(sys.argv[2]) or []))' $(1) $(2) 2>/dev/null)
@@ -32,11 +32,13 @@ yachats_tr_UTILIZATION = 0.52
 # the hooks that the stages run up to placement, and those of the clock tree; the other scripts
 # only read saved stages
 yachats_tr_ROUTE_HOOKS = flow/scripts/yachats_tr_antennas.tcl
-CTS_HOOKS = flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl flow/scripts/clock_tree.tcl \
-    flow/scripts/track_channel_clocks.tcl flow/scripts/yachats_tr_clocks.tcl flow/scripts/yachats_tr_cts_prepare.tcl \
-    flow/scripts/yachats_tr_sram_hold.tcl
+CTS_HOOKS = flow/scripts/cts_repair.tcl flow/scripts/clock_report.tcl flow/scripts/clock_tree.tcl
+track_channel_CTS_HOOKS = $(CTS_HOOKS) flow/scripts/track_channel_clocks.tcl
+yachats_tr_CTS_HOOKS = $(CTS_HOOKS) flow/scripts/yachats_tr_clocks.tcl flow/scripts/yachats_tr_cts_prepare.tcl \
+    flow/scripts/yachats_tr_sram_hold.tcl flow/scripts/yachats_tr_reset_trunk.tcl
 FLOW_HOOKS = $(filter-out %/check_placed.tcl %/partition_views.tcl %/picture.tcl %/report_timing.tcl \
-    %/write_def.tcl %/write_netlist.tcl %/extraction.tcl $(CTS_HOOKS) $(yachats_tr_ROUTE_HOOKS),$(wildcard flow/scripts/*.tcl))
+    %/write_def.tcl %/write_netlist.tcl %/extraction.tcl %/route_eco.tcl $(track_channel_CTS_HOOKS) $(yachats_tr_CTS_HOOKS) \
+    $(yachats_tr_ROUTE_HOOKS),$(wildcard flow/scripts/*.tcl))
 track_channel_HOOKS = $(filter-out flow/scripts/yachats_tr_%,$(FLOW_HOOKS))
 yachats_tr_HOOKS = $(filter-out flow/scripts/track_channel_%,$(FLOW_HOOKS))
 space := $(subst ,, )
@@ -68,15 +70,32 @@ $(foreach role,$(VIEW_ROLES),$(eval yachats_tr_LIBS_$(role) = $(STDCELL_LIB_$(ro
 # extraction rules of the kit, nominal; the reports and views spread them by corner
 EXTRACTION_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 
+# the top's routed ECO, with the stage (flow_eco, below) that runs it
+yachats_tr_ECO = flow/scripts/route_eco.tcl flow/scripts/clock_tree.tcl flow/scripts/extraction.tcl
+
+# Stages follow their source files' content, not their dates: each group of source files has a
+# stamp, rewritten only when the files' checksums change, and the stages depend on the stamps. A
+# fresh checkout beside an earlier build then rebuilds only what its changes reach.
+STAMP_DIR = $(FLOW_BUILD)/stamps
+stamp = $(STAMP_DIR)/$(1).sha256
+define stamp_rule
+$(STAMP_DIR)/$(1).sha256: FORCE
+	@mkdir -p $$(@D) && sha256sum $(2) > $$@.new && { cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@; }
+endef
+.PHONY: FORCE
+FORCE:
+
 define flow_level
 $(1)_WORK := $(FLOW_BUILD)/$(1)
 $(1)_RESULTS := $$($(1)_WORK)/results/ihp-sg13g2/$(1)/base
-$(1)_ORFS = $$(ORFS) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$($(1)_WORK) $$($(1)_TOOL_ARGS)
+$(1)_ORFS = $$(ORFS) DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) WORK_HOME=$$($(1)_WORK) FLOW_BUILD=$(FLOW_BUILD) \
+    $$($(1)_TOOL_ARGS)
 $(1)_DEF := $$($(1)_WORK)/def
 
 # synthesis. Layout and timing read hardened blocks by name alone, so their parameters go from
 # the netlist; each is built with the value that the top passes.
-$$($(1)_WORK)/synth/netlist.v: $$($(1)_RTL) constraints/$(1)/func.sdc tools/synth.tcl
+$$(eval $$(call stamp_rule,$(1)_synth,$$($(1)_RTL) constraints/$(1)/func.sdc tools/synth.tcl))
+$$($(1)_WORK)/synth/netlist.v: $$(call stamp,$(1)_synth)
 	@test -n "$$($(1)_RTL)" || { echo "no RTL files for $(1): $$($(1)_DESIGN) missing"; exit 1; }
 	mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$($(1)_RTL)" SYNTH_INCLUDES="$$($(1)_INCLUDES)" \
@@ -89,14 +108,16 @@ $$($(1)_WORK)/synth/netlist.v: $$($(1)_RTL) constraints/$(1)/func.sdc tools/synt
 	    $$(if $$($(1)_CORE_HEIGHT),--height $$($(1)_CORE_HEIGHT)) | tee $$(@D)/counts.txt
 
 # the netlist as the flow's first database
-$$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth/netlist.v flow/$(1)/config.mk $$($(1)_MACRO_VIEWS)
+$$(eval $$(call stamp_rule,$(1)_config,flow/$(1)/config.mk tools/tools.mk))
+$$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth/netlist.v $$(call stamp,$(1)_config) $$($(1)_MACRO_VIEWS)
 	mkdir -p $$(@D)
 	cp $$< $$(@D)/1_2_yosys.v
 	cp constraints/$(1)/func.sdc $$(@D)/1_2_yosys.sdc
 	$$($(1)_ORFS) do-1_synth
 
 # floorplan: outline, pins, scan swap, macros, power grid
-$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_HOOKS)
+$$(eval $$(call stamp_rule,$(1)_floorplan,$$($(1)_HOOKS)))
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(call stamp,$(1)_floorplan)
 	$$($(1)_ORFS) do-floorplan
 	$$(call flow_def,$(1),2_floorplan)
 	$$(call flow_picture,$(1),2_floorplan)
@@ -113,18 +134,23 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_3_place_gp.odb
 	$$(call flow_report,$(1),3_place)
 
 # clock tree, then setup and hold repair against it
-$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(CTS_HOOKS)
+$$(eval $$(call stamp_rule,$(1)_cts,$$($(1)_CTS_HOOKS)))
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$(call stamp,$(1)_cts)
 	$$($(1)_ORFS) do-cts
 	$$(call flow_def,$(1),4_cts)
 	$$(call flow_report,$(1),4_cts)
 
 # global route, with repair on its wires
-$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_ROUTE_HOOKS)
+$$(eval $$(call stamp_rule,$(1)_grt,flow/$(1)/config.mk $$($(1)_ROUTE_HOOKS)))
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$(call stamp,$(1)_grt)
 	$$($(1)_ORFS) do-5_1_grt
 
-# detailed route with antenna repair, then fill cells
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb tools/route_repair.tcl
-	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+# detailed route with antenna repair, the level's ECO if it has one, then fill cells
+$$(eval $$(call stamp_rule,$(1)_route,tools/route_repair.tcl $$($(1)_ECO)))
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$(call stamp,$(1)_route)
+	$$($(1)_ORFS) do-5_2_route
+	$$(if $$($(1)_ECO),$$(call flow_eco,$(1)))
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$$(call flow_def,$(1),5_route)
 
 # final database, its GDS with the macros' merged in, and the reports
@@ -153,12 +179,13 @@ $(eval $(call flow_level,yachats_tr))
 # partition views from VIEW_STAGE, each corner in a session of its own, from the constraints less
 # the boundary drivers, whose delay would otherwise count into every arc. The slow session also
 # writes the LEF abstract.
-$(VIEW_DIR)/views.sdc: constraints/track_channel/func.sdc
+$(eval $(call stamp_rule,views,constraints/track_channel/func.sdc flow/scripts/partition_views.tcl \
+    flow/scripts/extraction.tcl flow/scripts/view_latency.py))
+$(VIEW_DIR)/views.sdc: $(call stamp,views)
 	mkdir -p $(@D)
-	sed '/set_driving_cell/d' $< > $@
+	sed '/set_driving_cell/d' constraints/track_channel/func.sdc > $@
 
-$(VIEW_DIR)/track_channel_%.lib: $(track_channel_RESULTS)/$(VIEW_STAGE).odb $(VIEW_DIR)/views.sdc \
-        flow/scripts/partition_views.tcl flow/scripts/extraction.tcl
+$(VIEW_DIR)/track_channel_%.lib: $(track_channel_RESULTS)/$(VIEW_STAGE).odb $(VIEW_DIR)/views.sdc
 	SCAN_ENABLE_FREE=1 VIEW_CORNER=$* VIEW_ROLE=$* VIEW_LIBS="$(track_channel_LIBS_$*)" \
 	    ODB=$(track_channel_RESULTS)/$(VIEW_STAGE).odb VIEW_STAGE=$(firstword $(subst _, ,$(VIEW_STAGE))) \
 	    VIEW_SDC=$(VIEW_DIR)/views.sdc VIEW_DIR=$(VIEW_DIR) VIEW_NAME=track_channel VIEW_RULES=$(EXTRACTION_RULES) \
@@ -178,6 +205,14 @@ flow-outline: $(track_channel_WORK)/synth/netlist.v $(yachats_tr_WORK)/synth/net
 	python3 flow/scripts/outline.py --partition $(track_channel_WORK)/synth/netlist.v \
 	    --top $(yachats_tr_WORK)/synth/netlist.v $(addprefix --lib ,$(yachats_tr_SYNTH_LIBS)) \
 	    --partition-utilization $(track_channel_UTILIZATION) --top-utilization $(yachats_tr_UTILIZATION)
+
+# the top's ECO on the routed design, timed as sign-off times it: the level's own constraints,
+# both corners, extracted wires with their corner's spread. Its margin of 0.3 ns covers what
+# sign-off's own extraction (other extractor, via resistance) finds more on the longest paths.
+flow_eco = mkdir -p $($(1)_WORK)/reports && PLATFORM_DIR=$(PLATFORM_DIR) ODB=$($(1)_RESULTS)/5_2_route.odb \
+    SLOW_LIBS="$($(1)_LIBS_slow)" FAST_LIBS="$($(1)_LIBS_fast)" SDC=constraints/$(1)/func.sdc RULES=$(EXTRACTION_RULES) \
+    ECO_CLOCK=sclk ECO_CELL=sg13g2_buf_4 ECO_MARGIN=0.3 ECO_REPAIR_ARGS="$(ECO_TOOL_ARGS)" $(PNR_RUN) flow/scripts/route_eco.tcl \
+    > $($(1)_WORK)/reports/5_2_route_eco.log 2>&1 && sed -n '/ECO/,$$p' $($(1)_WORK)/reports/5_2_route_eco.log | grep -v '^\['
 
 # DEF of a stage, for OpenROAD and sign-off, which can't read the flow's .odb
 flow_def = mkdir -p $($(1)_DEF) && ODB=$($(1)_RESULTS)/$(2).odb DEF=$($(1)_DEF)/$(2).def \

@@ -72,9 +72,10 @@ set_output_delay {*}$sclk_mean -max 3.5 [get_ports scan_out*]
 set_output_delay {*}$sclk_mean -min 0.0 [get_ports scan_out*]
 
 # Scan inputs into the partitions. Scan enable is low in this mode, so no partition flop takes its
-# scan input, but a partition's timing view cannot show that and times its scan inputs as data. The
-# setup check into the partitions is therefore removed; the hold check stays.
-set_false_path -setup -from [get_ports scan_in*] -to [get_pins {u_track*/scan_in*}]
+# scan input, but neither a partition's timing view nor its scan flops' setup checks show that, and
+# they time the scan inputs as data. The setup check through the partitions' scan inputs is therefore
+# removed, in the block view and flat alike; the hold check stays.
+set_false_path -setup -from [get_ports scan_in*] -through [get_pins {u_track*/scan_in*}]
 
 # Register ring crossings. rclk is asynchronous to sclk. The ring's handshake holds address and
 # data stable for two synchronizer stages, so every path between the two is bounded by one sclk

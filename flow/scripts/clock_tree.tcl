@@ -1,4 +1,5 @@
-# Shared steps of the clock scripts: repeaters that pad a branch of a tree to its target
+# Shared steps of the clock scripts: repeaters that pad a branch of a tree to its target, and
+# the buffers of hand-built trunks
 
 proc microns {value} {
     expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
@@ -70,11 +71,12 @@ proc take_back {name} {
 
 # Registers that miss setup at a data pin while their outputs have time to spare take their clock
 # later: repeaters ahead of their clock pins, a group for each leaf net, until the group meets the
-# margin, or until one of its registers would lose the margin at its outputs or take its clock later
-# than the latest register of the tree does. Returns the count of repeaters.
-proc delay_captures {clock cell margin} {
+# margin, or until one of its registers would lose the margin at its outputs or at its inputs' hold,
+# or take its clock later than the latest register of the tree does. Arrivals are those of the slow
+# scene. Returns the count of repeaters.
+proc delay_captures {clock cell margin {scene slow}} {
     set latest [tcl::mathfunc::max {*}[lmap pin [register_clock_pins $clock] {
-        set arrival [rising_arrival $pin $clock slow]
+        set arrival [rising_arrival $pin $clock $scene]
         expr {$arrival eq "" ? 0 : $arrival}
     }]]
     set groups {}
@@ -84,13 +86,17 @@ proc delay_captures {clock cell margin} {
         set inst [$pin instance]
         if {[[[db_instance [get_full_name $inst]] getMaster] isBlock]} continue
         set outputs [lmap out [get_pins -of_objects $inst -filter "direction == output"] { get_property $out slack_max }]
-        set spare [expr {[tcl::mathfunc::min {*}$outputs] - $margin}]
+        set holds [lmap in [get_pins -of_objects $inst -filter "direction == input"] {
+            set hold [get_property $in slack_min]
+            expr {$hold eq "" || $hold eq "INF" ? [continue] : $hold}
+        }]
+        set spare [expr {min([tcl::mathfunc::min {*}$outputs], [tcl::mathfunc::min {*}$holds 1e9]) - $margin}]
         set clock_pin [lmap candidate [get_pins -of_objects $inst] {
             expr {[get_property $candidate is_register_clock] ? [get_full_name $candidate] : [continue]}
         }]
         if {$spare <= 0 || [llength $clock_pin] != 1} continue
         set clock_pin [lindex $clock_pin 0]
-        set spare [expr {min($spare, $latest - [rising_arrival $clock_pin $clock slow])}]
+        set spare [expr {min($spare, $latest - [rising_arrival $clock_pin $clock $scene])}]
         set leaf [get_full_name [get_nets -of_objects [get_pins $clock_pin]]]
         dict set groups $leaf $clock_pin [list [expr {$margin - $slack}] $spare]
     }
@@ -101,12 +107,50 @@ proc delay_captures {clock cell margin} {
         set delay [expr {min($need, $spare)}]
         if {$delay < 0.05} continue
         set first [lindex [dict keys $members] 0]
-        set start [rising_arrival $first $clock slow]
+        estimate_parasitics -placement
+        set start [rising_arrival $first $clock $scene]
         lassign [pad_branch [dict keys $members] $cell useful_skew_$added \
-            [list rising_arrival $first $clock slow] [expr {$start + $delay}]] count arrival
+            [list rising_arrival $first $clock $scene] [expr {$start + $delay}]] count arrival
         puts [format "Useful skew: %d registers on %s later by %.3f ns (%d repeaters)" \
             [dict size $members] $leaf [expr {$arrival - $start}] $count]
         incr added $count
     }
     return $added
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
+    }
+}
+
+# A buffer at a place, from a net, driving a new net of its own
+proc add_buffer {cell name x y input} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm X] connect $output
+    lappend ::clock_cells $name
+    return $inst
+}
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }

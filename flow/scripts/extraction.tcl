@@ -1,6 +1,6 @@
-# Parasitics of a routed stage at one corner. The kit's extraction rules are nominal, so the slow
-# corner takes their capacitance 12% up and the fast one 12% down.
-proc read_corner_parasitics {rules role spef} {
+# Parasitics of a routed stage at one corner, for all scenes or the one named. The kit's extraction
+# rules are nominal, so the slow corner takes their capacitance 12% up and the fast one 12% down.
+proc read_corner_parasitics {rules role spef {scene ""}} {
     set spread [dict create slow 1.12 typical 1.0 fast 0.88]
     extract_parasitics -ext_model_file $rules
     write_spef $spef.raw
@@ -12,5 +12,9 @@ proc read_corner_parasitics {rules role spef} {
     puts -nonewline $channel $text
     close $channel
     file delete $spef.raw
-    read_spef $spef
+    if {$scene eq ""} {
+        read_spef $spef
+    } else {
+        read_spef -corner $scene $spef
+    }
 }

@@ -6,18 +6,6 @@ set block [ord::get_db_block]
 set target $::env(CLOCK_INSERTION_TARGET)
 set delay_cell $::env(CLOCK_DELAY_CELL)
 
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    return $loads
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
 # The builder puts a chain of repeaters between each clock port and its mux, as if the mux were a
 # far sink. Where the mux stands beside the port the chain goes, so that the tree starts at its mux.
 proc mux_of {port} {
@@ -53,31 +41,6 @@ proc mux_of {port} {
         puts "Clock $port: [llength $chain] repeaters ahead of its mux removed"
     }
     $mux_pin getInst
-}
-
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-}
-
-# A buffer at a place, from a net, driving a new net of its own
-proc add_buffer {cell name x y input} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
-    $inst setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $inst setPlacementStatus PLACED
-    [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block ${name}_net]
-    [$inst findITerm X] connect $output
-    lappend ::clock_cells $name
-    return $inst
-}
-
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 set ::clock_cells {}

@@ -7,9 +7,7 @@
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 
-proc microns {value} {
-    expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
-}
+source [file join [file dirname [info script]] clock_tree.tcl]
 
 # the muxes beside the tclk pin, with tclk straight from the pin, unbuffered
 set tclk [[$block findBTerm tclk] getNet]
@@ -53,6 +51,7 @@ dict for {clock mux} $muxes {
     set_dont_touch $root
     set_dont_touch [get_cells [$mux getName]]
 }
+source [file join [file dirname [info script]] yachats_tr_reset_trunk.tcl]
 detailed_placement
 
 set parked 0

@@ -43,10 +43,11 @@ export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/place_repair.tcl
 
 # clock tree: leaves of eight at most (the fanout limit of the cell library binds the tree too),
 # skew bounded, since the builder otherwise spends it on the data paths, and repeaters at the
-# root up to the insertion delay that the top allows for
+# root up to the insertion delay that the top allows for. The target stands 0.1 ns above the
+# planned 1.2 ns because the routed tree comes out that much faster than its estimate at slow.
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 300 $(CTS_TOOL_ARGS)
 export CLOCK_BUILD_TCL = $(SCRIPTS)/track_channel_clocks.tcl
-export CLOCK_INSERTION_TARGET = 1.2
+export CLOCK_INSERTION_TARGET = 1.3
 export CLOCK_DELAY_CELL = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/track_channel/func.sdc

@@ -4,7 +4,8 @@ export DESIGN_NAME = yachats_tr
 export PLATFORM = ihp-sg13g2
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 SCRIPTS := $(PROJECT_DIR)/flow/scripts
-VIEWS := $(PROJECT_DIR)/build/flow/track_channel/views
+FLOW_BUILD ?= $(PROJECT_DIR)/build/flow
+VIEWS := $(FLOW_BUILD)/track_channel/views
 SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 
 # synthesis: the netlist and the flow's copy of the constraints come from flow.mk
@@ -71,15 +72,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LEVEL_SDC = $(PROJECT_DIR)/constraints/yachats_tr/func.sdc
 export POST_CTS_TCL = $(SCRIPTS)/cts_repair.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# After the tree's repair, registers within 0.35 ns of missing setup take their clock later where
+# their outputs have time to spare, since routing round the SRAM column costs that much again.
 export USEFUL_SKEW_CLOCK = sclk
-export USEFUL_SKEW_MARGIN = 0.1
+export USEFUL_SKEW_MARGIN = 0.35
 
 # routing: plain fill cells, since the decap cells break rule M1.b
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # GDS: the SRAM's and the partition's own are merged in
 export ADDITIONAL_GDS = $(PLATFORM_DIR)/gds/$(SRAM).gds \
-    $(PROJECT_DIR)/build/flow/track_channel/results/ihp-sg13g2/track_channel/base/6_final.gds
+    $(FLOW_BUILD)/track_channel/results/ihp-sg13g2/track_channel/base/6_final.gds
 
 # antenna diodes at the partitions' edges, before global route
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/yachats_tr_antennas.tcl
@@ -94,5 +97,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -allow_congestion -verbose
 
 # repair on the routed and extracted design, in the router's own step
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/tools/route_repair.tcl
-export ROUTED_SETUP_MARGIN = 0.1
+# The repair extracts nominal wires; the slow corner takes 12% more wire capacitance, which the
+# setup margin covers.
+export ROUTED_SETUP_MARGIN = 0.35
 export ROUTED_HOLD_MARGIN = 0.1
