@@ -207,12 +207,18 @@ flow-outline: $(track_channel_WORK)/synth/netlist.v $(yachats_tr_WORK)/synth/net
 	    --partition-utilization $(track_channel_UTILIZATION) --top-utilization $(yachats_tr_UTILIZATION)
 
 # the top's ECO on the routed design, timed as sign-off times it: the level's own constraints,
-# both corners, extracted wires with their corner's spread. Its margin of 0.3 ns covers what
-# sign-off's own extraction (other extractor, via resistance) finds more on the longest paths.
-flow_eco = mkdir -p $($(1)_WORK)/reports && PLATFORM_DIR=$(PLATFORM_DIR) ODB=$($(1)_RESULTS)/5_2_route.odb \
-    SLOW_LIBS="$($(1)_LIBS_slow)" FAST_LIBS="$($(1)_LIBS_fast)" SDC=constraints/$(1)/func.sdc RULES=$(EXTRACTION_RULES) \
-    ECO_CLOCK=sclk ECO_CELL=sg13g2_buf_4 ECO_MARGIN=0.3 ECO_REPAIR_ARGS="$(ECO_TOOL_ARGS)" $(PNR_RUN) flow/scripts/route_eco.tcl \
-    > $($(1)_WORK)/reports/5_2_route_eco.log 2>&1 && sed -n '/ECO/,$$p' $($(1)_WORK)/reports/5_2_route_eco.log | grep -v '^\['
+# both corners, extracted wires with their corner's spread. The setup step works in the functional
+# mode; its margin of 0.3 ns covers what sign-off's own extraction (other extractor, via resistance)
+# finds more on the longest paths. The hold step works in the shift mode, where every tree runs on
+# tclk and the crossings between them are timed, which the clock tree's repair in the functional
+# mode cannot see; its margin of 0.05 ns covers the 23 ps by which the flow's hold read worse than
+# sign-off's on the same paths (run 009).
+eco_step = PLATFORM_DIR=$(PLATFORM_DIR) ODB=$($(1)_RESULTS)/5_2_route.odb \
+    SLOW_LIBS="$($(1)_LIBS_slow)" FAST_LIBS="$($(1)_LIBS_fast)" SDC=constraints/$(1)/$(3).sdc RULES=$(EXTRACTION_RULES) \
+    ECO_KIND=$(2) ECO_CLOCK=sclk ECO_CELL=sg13g2_buf_4 ECO_MARGIN=$(4) ECO_REPAIR_ARGS="$(ECO_TOOL_ARGS)" \
+    $(PNR_RUN) flow/scripts/route_eco.tcl > $($(1)_WORK)/reports/5_2_route_eco_$(2).log 2>&1 \
+    && sed -n '/ECO/,$$p' $($(1)_WORK)/reports/5_2_route_eco_$(2).log | grep -v '^\['
+flow_eco = mkdir -p $($(1)_WORK)/reports && $(call eco_step,$(1),setup,func,0.3) && $(call eco_step,$(1),hold,shift,0.05)
 
 # DEF of a stage, for OpenROAD and sign-off, which can't read the flow's .odb
 flow_def = mkdir -p $($(1)_DEF) && ODB=$($(1)_RESULTS)/$(2).odb DEF=$($(1)_DEF)/$(2).def \
