@@ -19,6 +19,8 @@ help:
 	@echo "make early          signoff --early at both levels"
 	@echo "make ci             all of the above that CI runs"
 	@echo "make signoff        both levels from RTL to GDS, a whole sign-off of each, and the project's own checks"
+	@echo "make checks         the project's own checks on the latest saved stage of each level"
+	@echo "make pictures       the routed pictures in doc/images"
 	@echo "make flow-place-LEVEL, flow-views-track_channel, flow-check-LEVEL   physical stages"
 
 # reference model and cases

@@ -239,6 +239,18 @@ flow_picture = mkdir -p $($(1)_WORK)/reports && \
     DEF=$($(1)_DEF)/$(2).def LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $($(1)_SYNTH_LEFS) $($(1)_VIEW_LEFS)" \
     IMAGE=$($(1)_WORK)/reports/$(2).png $(VIEWER_RUN) flow/scripts/picture.tcl > $($(1)_WORK)/reports/$(2).image.log 2>&1
 
+# the routed pictures in doc/images, about 900 pixels wide and in 128 colours, from each level's
+# final DEF; the README and the run records show them
+doc_picture = DEF=$($(1)_DEF)/6_final.def LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $($(1)_SYNTH_LEFS) $($(1)_VIEW_LEFS)" \
+    IMAGE=doc/images/$(1)_routed.png RESOLUTION=$(2) $(VIEWER_RUN) flow/scripts/picture.tcl \
+    > $($(1)_WORK)/reports/doc_picture.log 2>&1 || { tail -5 $($(1)_WORK)/reports/doc_picture.log; exit 1; }; \
+    convert doc/images/$(1)_routed.png -colors 128 doc/images/$(1)_routed.png
+
+.PHONY: pictures
+pictures: $(track_channel_RESULTS)/6_final.odb $(yachats_tr_RESULTS)/6_final.odb
+	$(call doc_picture,track_channel,1.08)
+	$(call doc_picture,yachats_tr,3.2)
+
 # floorplan and scan targets of a placed stage
 flow_check = LEVEL=$(1) CONFIG=flow/$(1)/config.mk DEF=$($(1)_DEF)/$(2).def \
     LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $($(1)_SYNTH_LEFS) $($(1)_VIEW_LEFS)" \

@@ -3,4 +3,5 @@ foreach lef $::env(LEFS) {
     read_lef $lef
 }
 read_def $::env(DEF)
-save_image -resolution 1 $::env(IMAGE)
+# RESOLUTION: microns a pixel, 1 unless given
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 1}] $::env(IMAGE)
