@@ -52,8 +52,8 @@ R1 to R4, listed after the first review's findings.
      - ``clk`` and ``rst_n`` on the partition's west edge would need 1,300 um of unbuffered wire in a channel, whose
        delay drifts between corners against the cells'.
      - ``clk`` and ``rst_n`` sit at the middle of the partition's east edge, facing the trunk.
-     - CI floorplan check (pin sides); ``check-flat-timing`` across the levels at every corner (hold passes at every
-       corner in run 007's layout; its setup failure is listed in the pending list).
+     - CI floorplan check (pin sides); ``check-flat-timing`` across the levels at every corner and in both modes,
+       passing on run 009's layouts (func setup +0.300 ns at slow, hold +0.100 ns at fast).
    * - DR6
      - serious
      - Per-SRAM address, write-data and read registers would fill 85 to 92% of a pair channel, and the platform's
@@ -68,8 +68,9 @@ R1 to R4, listed after the first review's findings.
        and no delay cells, ``A_DIN`` misses by about 0.3 ns.
      - SRAM clock advance within the 0.8 ns skew; delay cells on each track's address and write-data buses ahead of
        their fan-out.
-     - Run 007: the top's sign-off hold passes in both modes at every corner (+0.089 ns func fast), with delay cells
-       on each track's address and write-data buses; ``check-layout`` reports hold-buffer area by level.
+     - Run 009: the top's sign-off hold passes in both modes at every corner (+0.097 ns func fast, +0.107 ns shift
+       fast), with delay cells on each track's address and write-data buses; ``check-layout`` reports hold-buffer
+       area by level (0.38% and 1.62%).
    * - DR8
      - serious
      - ``rrst_n`` alone while the sclk side commits a ring write would clear the held address and data; ``srst_n``
@@ -89,7 +90,7 @@ R1 to R4, listed after the first review's findings.
      - minor
      - A rule for a read meeting a write could never fire, and its logic would be untestable.
      - Removed: a track's SRAMs are written only while it records and read only while it is frozen.
-     - The coverage check, in CI: 99.6% of lines and 98.6% of branches at the top (run 007), the writer and engine
+     - The coverage check, in CI: 99.6% of lines and 98.6% of branches at the top (run 009), the writer and engine
        included.
    * - DR11
      - minor
@@ -131,4 +132,5 @@ R1 to R4, listed after the first review's findings.
      - The partition's constraints set the samples' minimum input delay to minus the top's latency to ``clk``, so that
        hold is fixed inside the partition.
      - Partition constraints (``constraints/track_channel/func.sdc``); run 006 (partition hold at every corner with
-       that minimum delay) and ``check-flat-timing``, whose hold passes at every corner on run 007's layout.
+       that minimum delay; run 009 again) and ``check-flat-timing``, whose hold passes at every corner on run 009's
+       layouts.

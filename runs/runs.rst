@@ -97,3 +97,23 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 
      - 
+   * - 009-both-levels-signoff-pass
+     - 73b2f87
+     - track_channel
+     - SIGNOFF PASS
+     - +0.564
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 248,308
+   * - 009-both-levels-signoff-pass
+     - 73b2f87
+     - yachats_tr
+     - SIGNOFF PASS
+     - +0.094
+     - 0
+     - +0.097
+     - 0
+     - 0
+     - 738,522
