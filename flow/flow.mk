@@ -297,9 +297,11 @@ flow-early-track_channel: $(CI_ODB)
 flow-early-yachats_tr: $(yachats_tr_WORK)/synth/netlist.v
 	signoff run signoff/yachats_tr.toml --early $<
 
-# the top's placed netlist against the RTL, partitions and SRAMs compared at their pins
+# the top's netlist of EQUIVALENCE_STAGE (the routed one unless given) against the RTL, partitions
+# and SRAMs compared at their pins
+EQUIVALENCE_STAGE ?= 6_final
 .PHONY: flow-equivalence-yachats_tr
-flow-equivalence-yachats_tr: $(yachats_tr_RESULTS)/3_place.odb
+flow-equivalence-yachats_tr: $(yachats_tr_RESULTS)/$(EQUIVALENCE_STAGE).odb
 	mkdir -p $(yachats_tr_WORK)/equivalence
 	ODB=$< NETLIST=$(yachats_tr_WORK)/placed.v $(PNR_RUN) flow/scripts/write_netlist.tcl > $(yachats_tr_WORK)/netlist.log 2>&1
 	$(call prove_equivalence,yachats_tr,$(yachats_tr_WORK)/placed.v,$(yachats_tr_WORK)/equivalence,$(yachats_tr_RTL),$(yachats_tr_SYNTH_LIBS),sclk dclk rclk tclk,$(yachats_tr_WORK)/synth/stages,$(SYNTH_PARAMETERS),$(yachats_tr_BLACKBOXES))
