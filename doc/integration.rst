@@ -12,8 +12,9 @@ Clocks and resets
 The chip's clock generator drives ``sclk`` at 140 MHz and ``dclk`` at 70 MHz, divided from sclk and edge-aligned
 within 0.2 ns at our pins, because the handoff between them is synchronous with no synchronizer. ``rclk`` (20 MHz)
 is the register ring's clock and may have any phase. ``tclk`` (25 MHz) is used only in scan shift. Our insertion delay
-is about 2.5 ns at the slow corner on every sclk and dclk sink, and the chip's tree should deliver sclk and dclk to our
-pins with the same skew budget between them.
+at the slow corner is 2.2 to 2.4 ns on the sclk and dclk registers of both levels, with the SRAMs' clock pins about
+0.4 ns earlier (run 009, within the planned 2.5 ns), and the chip's tree should deliver sclk and dclk to our pins with
+the same skew budget between them.
 
 ``srst_n``, ``drst_n`` and ``rrst_n`` may be asserted asynchronously. Each is released through a synchronizer inside,
 so release need not be timed. A reset of one domain alone is allowed at any time; what each does is in the ports and
