@@ -117,6 +117,11 @@ an SRAM's read data into its track's read register, setup at slow is +0.300 ns f
 path is the top's tightest: the SRAM's access takes 5.46 ns of the 7.14 ns period at the slow corner, and its clock
 pin is 0.41 ns ahead of the registers' (sign-off's report, ``timing/func/slow_1p08V_125C/setup.rpt``).
 
+Reproduced from a clean clone of commit ``08c47b1`` with an empty build folder: ``make signoff SIGNOFF_CORES=10
+TOOL_THREADS=8`` rebuilt both levels (final DEFs equal byte for byte to the ones signed off above), ended in SIGNOFF
+PASS at both levels with the record check comparing against ``runs/signoff.csv`` (28 and 31 checks passed), and
+passed ``check-reset``, ``check-scan``, ``check-flat-timing`` and ``check-layout``, in 48 minutes.
+
 The project's own equivalence proof of the top (``make flow-equivalence-yachats_tr``, eqcheck with the SRAMs and
 partitions compared at their pins and ``scan_en`` held at 0) gave EQUIVALENT in 10 s on the routed netlist
 (``6_final``) and on the placed one (``3_place``); run 007 had given no answer. The same job on a copy of the routed

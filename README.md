@@ -70,7 +70,8 @@ constraint, macro and supply checks, the floorplan and scan check and an equival
 run --early` at both levels. `make signoff` builds both levels from RTL to GDS, runs `signoff run` whole on each (the
 partition first) and then the project's own checks (`make checks`); `make pictures` redraws the routed pictures in
 `doc/images`. `make help` lists the other targets. Each flow stage saves its database under `build/flow/` and is
-rebuilt when the content of its inputs changes, not their dates.
+rebuilt when the content of its inputs changes, not their dates. From a clean clone, `make signoff` took 48 minutes
+on 10 cores and ended in SIGNOFF PASS at both levels (run 009).
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in `tools/README.rst`,
 which says which tool runs each step. Only a run that ends in SIGNOFF PASS is signed off.
