@@ -122,7 +122,7 @@ TOOL_THREADS=8`` rebuilt both levels (final DEFs equal byte for byte to the ones
 PASS at both levels with the record check comparing against ``runs/signoff.csv`` (28 and 31 checks passed), and
 passed ``check-reset``, ``check-scan``, ``check-flat-timing`` and ``check-layout``, in 48 minutes.
 
-The project's own equivalence proof of the top (``make flow-equivalence-yachats_tr``, eqcheck with the SRAMs and
+The project's own equivalence proof of the top (``make flow-equivalence-yachats_tr``, the equivalence step of ``tools/``, with the SRAMs and
 partitions compared at their pins and ``scan_en`` held at 0) gave EQUIVALENT in 10 s on the routed netlist
 (``6_final``) and on the placed one (``3_place``); run 007 had given no answer. The same job on a copy of the routed
 netlist with one ``nand2`` changed into a ``nor2`` gave NOT-EQUIVALENT (exit 1).

@@ -55,7 +55,7 @@ Closed: the specification (`doc/plan.rst`, `doc/interface.rst`), the review tabl
 bit-exact reference model and channel generator (`model/`), the full-size RTL (`rtl/`, `REL_WINDOW` 20), the
 self-checking testbench (`tb/`) passing against the model at both levels, the constraints for both modes at both levels
 (`constraints/`), both levels from RTL to GDS with scan, clock trees, hold repair, routing and a routed ECO stage, both
-levels signed off (run 009), the top's routed netlist proved equivalent to the RTL by eqcheck (run 009), the own checks passing on the same layouts (four-state reset, scan shift through all 16
+levels signed off (run 009), the top's routed netlist proved equivalent to the RTL by the equivalence step of `tools/` (run 009), the own checks passing on the same layouts (four-state reset, scan shift through all 16
 chains, flat timing across the levels, layout and clock figures), and the RTL freeze.
 
 Open, each listed in `signoff/pending` or in run 009's record: the top's cell count over its plan (run 001); the
