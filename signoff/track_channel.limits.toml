@@ -23,3 +23,8 @@ name = "tclk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.21]
+
+# outline at RTL freeze: 58% starting utilization, height for four partitions in the die
+[[goal]]
+figure = "die_area_um2"
+max = 399700                   # 970.08 x 412.02 um

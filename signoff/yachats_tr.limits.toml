@@ -79,3 +79,8 @@ max = 6200
 [[goal]]
 figure = "bench_latency_cycles"
 max = 36
+
+# outline at RTL freeze: 52% starting utilization of the core less the partitions, 1.6 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 5141000                  # 2,863.20 x 1,795.50 um
