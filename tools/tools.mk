@@ -53,3 +53,8 @@ SIM_EXE ?= poppy
 # the cells' timing off, and exits 1 on $error
 check_simulate = $(SIM_EXE) sim -nospecify --seed 1 --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
     --top $(1) $(addprefix +define+,$(2)) $(addprefix -I,$(3)) $(4)
+
+# $(call synthesize_part,MODULE,NETLIST,LIBERTY FILES,RTL FILES) and $(call count_part,MODULE,NETLIST,LIBERTY FILES,OUT):
+# one module synthesized alone, without constraints, and its cells counted, for the plan's cell budget
+synthesize_part = $(SYNTH_EXE) --top $(1) --threads $(TOOL_THREADS) $(addprefix --lib ,$(3)) -o $(2) $(4)
+count_part = $(SYNTH_EXE) counts --top $(1) $(addprefix --lib ,$(3)) -o $(4) $(2)
