@@ -8,6 +8,8 @@ LEVELS = track_channel yachats_tr
 
 include flow/flow.mk
 include scripts/checks.mk
+-include flow/handoff.mk
+-include scripts/hold.mk
 
 .PHONY: help
 help:

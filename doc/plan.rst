@@ -30,9 +30,33 @@ Levels
    * - Top
      - ``yachats_tr``
      - 1
-     - 17,000 own
+     - 27,600 own (26,300 logic), against 17,000 estimated in the requirements
      - 12 SRAMs ``RM_IHPSG13_1P_256x64_c2_bm_bist``, buffer writers, re-timing engine, prior FIFO, dclk handoff,
        register ring, clock and reset control
+
+The requirements estimate 17,000 cells for the top. The plan carries the first synthesis's count instead (27,567
+cells, 26,295 of them logic, in the run record of the first synthesis), because two parts of the architecture are larger
+than that estimate allows for, and neither can be cut without losing a function. Synthesized alone from the same RTL,
+the parts come out as follows (``make flow-parts``, RTL of the freeze at commit 1ad3025).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the top
+     - Cells
+     - Of which
+   * - Re-timing engine
+     - 14,234
+     - its own detector 9,183, interpolator 1,363, loops 1,501
+   * - Buffer writers, four
+     - 9,760
+     - 3,072 checkpoint flops (twelve checkpoints a track, four 16-bit values each)
+   * - Prior FIFO, top registers, dclk handoff, register bridge, ring node
+     - 1,957
+     -
+
+The engine needs a full detector because a pass reruns the segment with the decoder's priors, which the live
+channels' detectors cannot take while they run. The checkpoints let a pass start within 64 words of any segment.
 
 The reliability window ``REL_WINDOW`` sizes the detector. It was chosen from the range 12 to 24 after the first
 synthesis to come nearest the planned counts, and is 20 (see the run record of the first synthesis). The engine's

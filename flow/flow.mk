@@ -305,3 +305,20 @@ flow-equivalence-yachats_tr: $(yachats_tr_RESULTS)/$(EQUIVALENCE_STAGE).odb
 	mkdir -p $(yachats_tr_WORK)/equivalence
 	ODB=$< NETLIST=$(yachats_tr_WORK)/placed.v $(PNR_RUN) flow/scripts/write_netlist.tcl > $(yachats_tr_WORK)/netlist.log 2>&1
 	$(call prove_equivalence,yachats_tr,$(yachats_tr_WORK)/placed.v,$(yachats_tr_WORK)/equivalence,$(yachats_tr_RTL),$(yachats_tr_SYNTH_LIBS),sclk dclk rclk tclk,$(yachats_tr_WORK)/synth/stages,$(SYNTH_PARAMETERS),$(yachats_tr_BLACKBOXES))
+
+# cells of the top's parts, each synthesized alone (plan, Levels)
+TOP_PARTS = retiming_engine sova_detector interpolator timing_loop buffer_writer prior_fifo retiming_registers \
+    dclk_handoff register_bridge ring_node
+
+.PHONY: flow-parts
+flow-parts:
+	@mkdir -p $(FLOW_BUILD)/parts
+	@for part in $(TOP_PARTS); do \
+	    out=$(FLOW_BUILD)/parts/$$part; \
+	    { $(call synthesize_part,$$part,$$out.v,$(yachats_tr_SYNTH_LIBS),$(yachats_tr_RTL)) && \
+	      $(call count_part,$$part,$$out.v,$(yachats_tr_SYNTH_LIBS),$$out.txt); } > $$out.log 2>&1 \
+	        || { tail -5 $$out.log; echo "$$part: synthesis failed"; exit 1; }; \
+	    cells=$$(sed -n 's/^ *\([0-9][0-9]*\) .* cells$$/\1/p' $$out.txt); \
+	    test -n "$$cells" || { echo "$$part: no cell count in $$out.txt"; exit 1; }; \
+	    printf '%-20s %6d\n' $$part $$cells; \
+	done
