@@ -2,53 +2,193 @@ Integration notes
 =================
 
 These notes are for placing ``yachats_tr`` in the read channel chip, which carries eight of these slices for a
-32-track head. The hand-off views are built by ``make`` into ``build/flow/``: the GDS, LEF abstract, Liberty at the
-slow, typical and fast corners, the netlist, SPEF and the SDC of each mode, for the top and for the partition
-``track_channel`` inside it.
+32-track head. The slice is a hard block of 2,863.20 by 1,795.50 um, routed on Metal1 to Metal5 with its supplies on
+TopMetal1 and TopMetal2. It contains four copies of the hardened partition ``track_channel``, which the chip never
+needs to see apart from the block. Figures below name the run they come from.
 
-Clocks and resets
------------------
+Hand-off views
+--------------
 
-The chip's clock generator drives ``sclk`` at 140 MHz and ``dclk`` at 70 MHz, divided from sclk and edge-aligned
-within 0.2 ns at our pins, because the handoff between them is synchronous with no synchronizer. ``rclk`` (20 MHz)
-is the register ring's clock and may have any phase. ``tclk`` (25 MHz) is used only in scan shift. Our insertion delay
-at the slow corner is 2.2 to 2.4 ns on the sclk and dclk registers of both levels, with the SRAMs' clock pins about
-0.4 ns earlier (run 009, within the planned 2.5 ns), and the chip's tree should deliver sclk and dclk to our pins with
-the same skew budget between them.
+``make handoff`` writes the views of both levels from their final layouts into ``build/handoff/LEVEL/``, for
+``yachats_tr`` and for the partition ``track_channel``. It needs the final layouts, so on a fresh checkout it runs
+after ``make signoff`` and rebuilds only views whose inputs have changed. The views are build products and are not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Layout
+     - ``LEVEL.gds``
+     - the top's includes the partitions
+   * - Abstract
+     - ``LEVEL.lef``
+     - pins on their planned edges, supply pins on TopMetal2 at the top (Metal5 in the partition), obstructions over
+       the whole die on every layer in use
+   * - Timing
+     - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
+     - functional mode, one corner each
+   * - Netlist
+     - ``LEVEL.v``
+     - without fill and decap cells
+   * - Parasitics
+     - ``LEVEL_slow.spef``, ``LEVEL_typical.spef``, ``LEVEL_fast.spef``
+     - extracted from the final layout, matching the netlist's names
+   * - Constraints
+     - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - standalone, one file a mode
+
+Each Liberty view is written in a session that has only its own corner loaded, from the functional constraints
+without the boundary drivers and with ``scan_en`` left free. The partition's views are the ones the top was built
+and signed off with. The top's scan inputs reach only the partitions' scan inputs, so their setup exception is given
+from the ports when the top's view is written, because the timing model drops exceptions that use ``-through``.
+
+Our own constraints give port budgets against the mean clock arrival at our registers. In the hand-off SDC every such
+delay is a plain number against the clock edge at our pin. The ``-max`` delays are taken at the slow corner and the
+``-min`` delays at the fast corner, and the file header lists the clock arrivals at each corner that they were
+derived from. Output slack under these files is a few tens of picoseconds smaller than at sign-off, because the shared
+clock path between the launching register and the reference register is no longer credited.
+
+``make check-views`` checks the views against each other. At each level and corner it times the ports twice under
+the functional constraints, once through the Liberty view, with the block as one cell in a wrapper, and once through
+the netlist with the corner's SPEF. The worst input-to-register, register-to-output and clock-to-output figures for
+setup and for hold must agree within 2% or 20 ps, whichever is larger. It also reads each LEF back and checks the pins
+and obstructions against the floorplan. The check fails on a missing view or an unreadable report.
+
+The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V, -40 C), with the SRAM's own fast
+corner at -55 C. The hold report gives the hold cells, hold slack and clock latencies behind these views.
+
+Pins
+----
+
+Every signal pin sits on the edge that its data flow comes from, so the chip's wiring to the slice stays short.
+
+.. list-table:: Pins of ``yachats_tr`` (run 009)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+   * - West
+     - ``smp_data[31:0]``, ``smp_valid[3:0]``, each track's at its partition's height, track 0 at the south
+     - Metal3
+   * - East
+     - ``soft_data[47:0]``, ``soft_valid[7:0]``, each track's at its own height, ``rt_data[11:0]``, ``rt_valid``,
+       ``prior_data[11:0]``, ``prior_valid``, ``prior_ready``
+     - Metal3
+   * - North
+     - ``ring_in_data[7:0]``, ``ring_in_frame``, ``ring_out_data[7:0]``, ``ring_out_frame``, ``rclk``, ``rrst_n``
+     - Metal2
+   * - South
+     - ``sclk``, ``dclk``, ``tclk``, ``srst_n``, ``drst_n``, ``scan_mode``, ``scan_en``, ``scan_in[15:0]``,
+       ``scan_out[15:0]``
+     - Metal2
+   * - Over the block
+     - ``VDD``, ``VSS``, straps running west to east
+     - TopMetal2
+
+Clocks
+------
+
+The chip's clock generator drives ``sclk`` at 140 MHz and ``dclk`` at 70 MHz. dclk must be sclk divided by two,
+with its rising edges on sclk's rising edges, edge-aligned within 0.2 ns at our pins, because the handoff between
+them is synchronous with no synchronizer. ``rclk`` (20 MHz) is the register ring's clock and may have any phase.
+``tclk`` (25 MHz) is used only in scan shift.
+
+Our trees start at the clock pins, and the chip's tree must deliver sclk and dclk to them with no more than the
+0.2 ns between them. The insertion delay from our pins to our registers, which the chip's tree must balance against
+the rest of the chip, is given below as the mean over each clock's registers, with the range in brackets. The means
+of the top's and the partitions' sclk registers are within 0.09 ns of each other at every corner.
+
+.. list-table:: Insertion delay in ns from our pins, flat (run 009)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - sclk, every register
+     - 2.34 (2.20 to 2.43)
+     - 1.46 (1.38 to 1.51)
+     - 0.98 (0.93 to 1.00)
+   * - sclk, SRAM clock pins
+     - 1.93 (1.89 to 1.98)
+     - 1.19 (1.16 to 1.22)
+     - 0.79 (0.76 to 0.82)
+   * - dclk
+     - 2.22 (2.19 to 2.25)
+     - 1.42 (1.40 to 1.43)
+     - 0.97 (0.96 to 0.98)
+   * - rclk
+     - 3.02
+     - 1.96
+     - 1.37
+   * - tclk, in shift
+     - 2.44 (2.00 to 2.53)
+     - 1.52 (1.23 to 1.60)
+     - 1.02 (0.81 to 1.11)
+
+The budgets at our ports are counted from the mean clock arrival at our registers, so they already take in this
+delay.
+
+Resets
+------
 
 ``srst_n``, ``drst_n`` and ``rrst_n`` may be asserted asynchronously. Each is released through a synchronizer inside,
-so release need not be timed. A reset of one domain alone is allowed at any time; what each does is in the ports and
-registers document, section Resets. With the clocks stopped, bring ``srst_n`` high for two sclk edges before asserting
-it, so that registers behind clock gates see the reset edge in simulation.
+so release need not be timed. A reset of one domain alone is allowed at any time, and what each does is given in the
+ports and registers document, section Resets. A sample is accepted in the first sclk cycle after the synchronized
+release of ``srst_n``. With the clocks stopped, bring ``srst_n`` high for two sclk edges before asserting it, so that
+registers behind clock gates see the reset edge in simulation.
 
 Ports and timing
 ----------------
 
-The samples enter on the west edge, soft outputs, re-timing outputs and priors are on the east edge at each track's
-height, and the ring is on the north edge. The budgets are counted from the mean clock arrival at our registers:
-2.9 ns input on the samples, 7.1 ns each way on the decoder port, 22 ns each way on the ring. The samples may change
-as early as 0 ns after the sclk edge at our pins, and the hold cells that this needs are inside the partitions.
+The samples enter on the west edge. The soft outputs, re-timing outputs and priors are on the east edge, and the
+ring is on the north edge. The budgets are counted from the mean clock arrival at our registers: 2.9 ns input on the
+samples, 7.1 ns each way on the decoder port and 22 ns each way on the ring. The samples may change as early as 0 ns
+after the sclk edge at our pins, and the hold cells that this needs are inside the partitions.
 
-The soft-output latency from ``smp_data`` to ``soft_data`` is 34 sclk cycles for the first output of a pair and 33 for
-the second, the same on every track, which the downstream deskew relies on.
+The soft-output latency from ``smp_data`` to ``soft_data`` is 34 sclk cycles for the first output of a pair and 33
+for the second, the same on every track, which the downstream deskew relies on. It was measured on the routed netlist
+of run 009 as well as on the RTL.
 
 Register ring
 -------------
 
 The slice is one node of the ring. A request frame carries a hop count, which each node decrements as it forwards the
 frame, so the slices need no address straps: the n-th slice on the ring is reached with hop count n-1. Only one
-request may be outstanding on the ring at a time.
+request may be outstanding on the ring at a time. Inside a slice, the top's registers are at 0x00 to 0x08, track t's
+buffer and segment registers at 0x10 + 8t and its partition's registers at 0x40 + 16t.
 
 Scan
 ----
 
 With ``scan_mode`` and ``scan_en`` high, every clock tree carries tclk and the 16 chains run from ``scan_in[k]`` to
-``scan_out[k]``, each through one partition chain and a segment of top registers, with lockup latches where a chain
-changes tree. The chip's scan controller shifts at 25 MHz.
+``scan_out[k]``. Chain k passes through chain k mod 4 of partition k / 4 and then a segment of about 400 top
+registers, 823 to 825 scan flops in all (run 009). Lockup latches sit where a chain changes tree. The chip's scan
+controller shifts at 25 MHz, with 10 ns each way on ``scan_in`` and ``scan_out``, counted like the other budgets.
 
 Power
 -----
 
-The supply pins are TopMetal2 straps running west to east. The static IR-drop budget of 3% per rail is shared as 2% at
-this level and 1% in the partitions, measured with the pins as the sources, so the chip's grid must add no more drop to
-them than its own budget allows.
+The supply pins are TopMetal2 straps running west to east, over TopMetal1 straps that run north to south over the
+whole block. The static IR-drop limit of 3% per rail is shared as 2% at the top and 1% in the partitions, measured
+with our pins as the sources. Run 009 measured 0.317% at the top (3.8 mV) and 0.053% in a partition (0.64 mV), in the
+sustained workload. The drop of the chip's own grid up to our pins is outside these 3% and must be held to the chip's
+budget.
+
+What the chip must guarantee
+----------------------------
+
+* sclk and dclk from one generator, dclk sclk divided by two and edge-aligned within 0.2 ns at our pins, in every
+  corner. The handoff's hold margins (about 0.1 ns at the fast corner, run 009) assume it.
+* The resets asserted and released as given above, and no ring request while an earlier one is outstanding.
+* In shift, ``scan_mode`` and ``scan_en`` high and the three resets held high, so that the synchronizers are
+  bypassed with reset inactive.
+* Quiet functional inputs in shift. ``smp_data``, ``smp_valid``, ``prior_data``, ``prior_valid``, ``ring_in_data``
+  and ``ring_in_frame`` must be held steady, because the registers behind them run on tclk and are timed against
+  steady inputs only. The functional outputs toggle as the chains shift and must be ignored.
+* The functional clocks stopped low before ``scan_mode`` changes, sclk and dclk after a dclk fall, so that the clock
+  muxes switch without an edge.
