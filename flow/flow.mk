@@ -116,7 +116,7 @@ $$($(1)_RESULTS)/1_synth.odb: $$($(1)_WORK)/synth/netlist.v $$(call stamp,$(1)_c
 	$$($(1)_ORFS) do-1_synth
 
 # floorplan: outline, pins, scan swap, macros, power grid
-$$(eval $$(call stamp_rule,$(1)_floorplan,$$($(1)_HOOKS)))
+$$(eval $$(call stamp_rule,$(1)_floorplan,$$($(1)_HOOKS) flow/scripts/extraction.tcl))
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$(call stamp,$(1)_floorplan)
 	$$($(1)_ORFS) do-floorplan
 	$$(call flow_def,$(1),2_floorplan)
@@ -207,18 +207,17 @@ flow-outline: $(track_channel_WORK)/synth/netlist.v $(yachats_tr_WORK)/synth/net
 	    --partition-utilization $(track_channel_UTILIZATION) --top-utilization $(yachats_tr_UTILIZATION)
 
 # the top's ECO on the routed design, timed as sign-off times it: the level's own constraints,
-# both corners, extracted wires with their corner's spread. The setup step works in the functional
-# mode; its margin of 0.3 ns covers what sign-off's own extraction (other extractor, via resistance)
-# finds more on the longest paths. The hold step works in the shift mode, where every tree runs on
-# tclk and the crossings between them are timed, which the clock tree's repair in the functional
-# mode cannot see; its margin of 0.05 ns covers the 23 ps by which the flow's hold read worse than
-# sign-off's on the same paths (run 009).
+# both corners, extracted wires with their corner's spread and the LEF's via resistance. The setup
+# step works in the functional mode. Its margin of 0.05 ns covers the 20 ps by which the flow's
+# setup read better than sign-off's at worst once the vias were extracted right (run 011). The hold
+# step works in the shift mode, where every tree runs on tclk and the crossings between them are
+# timed, which the clock tree's repair in the functional mode cannot see. Its margin is 0.05 ns.
 eco_step = PLATFORM_DIR=$(PLATFORM_DIR) ODB=$($(1)_RESULTS)/5_2_route.odb \
     SLOW_LIBS="$($(1)_LIBS_slow)" FAST_LIBS="$($(1)_LIBS_fast)" SDC=constraints/$(1)/$(3).sdc RULES=$(EXTRACTION_RULES) \
     ECO_KIND=$(2) ECO_CLOCK=sclk ECO_CELL=sg13g2_buf_4 ECO_MARGIN=$(4) ECO_REPAIR_ARGS="$(ECO_TOOL_ARGS)" \
     $(PNR_RUN) flow/scripts/route_eco.tcl > $($(1)_WORK)/reports/5_2_route_eco_$(2).log 2>&1 \
     && sed -n '/ECO/,$$p' $($(1)_WORK)/reports/5_2_route_eco_$(2).log | grep -v '^\['
-flow_eco = mkdir -p $($(1)_WORK)/reports && $(call eco_step,$(1),setup,func,0.3) && $(call eco_step,$(1),hold,shift,0.05)
+flow_eco = mkdir -p $($(1)_WORK)/reports && $(call eco_step,$(1),setup,func,0.05) && $(call eco_step,$(1),hold,shift,0.05)
 
 # DEF of a stage, for OpenROAD and sign-off, which can't read the flow's .odb
 flow_def = mkdir -p $($(1)_DEF) && ODB=$($(1)_RESULTS)/$(2).odb DEF=$($(1)_DEF)/$(2).def \

@@ -112,25 +112,83 @@ check-scan: $(CHECK_LAYOUTS)
 	done; \
 	if [ $$status -eq 0 ]; then echo "check-scan PASS"; else echo "check-scan FAIL"; exit 1; fi
 
-# Setup and hold of the flat design at every corner in both modes. Clocks are propagated once both
-# levels have a tree.
-check-flat-timing: $(CHECK_LAYOUTS)
+# Setup and hold of the flat design in both modes, one corner a session, on the netlists and
+# parasitics that sign-off wrote for each level, so that the wires are sign-off's own. The clocks
+# are propagated, since sign-off's netlists are routed.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CORNER_slow = slow_1p08V_125C
+SIGNOFF_CORNER_typical = typ_1p20V_25C
+SIGNOFF_CORNER_fast = fast_1p32V_m40C
+signoff_netlist = $(SIGNOFF_OUT)/$(1)/layout/final.v
+signoff_spef = $(SIGNOFF_OUT)/$(1)/parasitics/$(SIGNOFF_CORNER_$(2)).spef
+SIGNOFF_TIMING_INPUTS = $(foreach level,track_channel yachats_tr,$(call signoff_netlist,$(level)) \
+    $(foreach role,$(VIEW_ROLES),$(call signoff_spef,$(level),$(role))))
+
+check-flat-timing:
 	@mkdir -p $(CHECK_DIR)/timing; status=0; \
-	trees=$$(( $(call check_field,track_channel,clock_tree) && $(call check_field,yachats_tr,clock_tree) )); \
-	echo "track_channel $(call check_stage,track_channel), parasitics $(call check_field,track_channel,parasitics)"; \
-	echo "yachats_tr $(call check_stage,yachats_tr), parasitics $(call check_field,yachats_tr,parasitics)"; \
-	for mode in func shift; do \
-	    CORNERS="$(VIEW_ROLES)" MODE=$$mode SDC=constraints/yachats_tr/$$mode.sdc CLOCK_TREES=$$trees \
-	    $(call check_flat_environment) $(CHECK_PNR_RUN) scripts/flat_timing.tcl > $(CHECK_DIR)/timing/$$mode.log 2>&1 \
-	        || status=1; \
-	    grep -E '^(func|shift) |^flat timing|rror' $(CHECK_DIR)/timing/$$mode.log; \
+	for file in $(SIGNOFF_TIMING_INPUTS); do \
+	    test -s $$file || { echo "$$file: missing, sign-off has not run on this layout"; status=1; }; \
 	done; \
+	if [ $$status -ne 0 ]; then echo "check-flat-timing FAIL"; exit 1; fi; \
+	for level in track_channel yachats_tr; do \
+	    echo "$$level: $$(ls -l --time-style=+%F.%R $(SIGNOFF_OUT)/$$level/layout/final.v | awk '{print $$7, $$6}')"; \
+	done; \
+	$(foreach mode,func shift,$(foreach role,$(VIEW_ROLES),\
+	    CORNERS=$(role) CORNER_ROLE=$(role) MODE=$(mode) SDC=constraints/yachats_tr/$(mode).sdc CLOCK_TREES=1 \
+	    $(call check_flat_signoff,$(role)) $(CHECK_PNR_RUN) scripts/flat_timing.tcl \
+	    > $(CHECK_DIR)/timing/$(mode).$(role).log 2>&1 || status=1; \
+	    grep -E '^(func|shift) |^flat timing|^parasitics|rror' $(CHECK_DIR)/timing/$(mode).$(role).log \
+	        || { echo "$(mode) $(role): no result"; status=1; }; )) \
 	if [ $$status -eq 0 ]; then echo "check-flat-timing PASS"; else echo "check-flat-timing FAIL"; exit 1; fi
 
+check_flat_signoff = TOP=yachats_tr PARTITION=track_channel LIBS_$(1)="$(CHECK_LIBS_$(1))" \
+    TOP_NETLIST=$(call signoff_netlist,yachats_tr) PARTITION_NETLIST=$(call signoff_netlist,track_channel) \
+    TOP_SPEF_$(1)=$(call signoff_spef,yachats_tr,$(1)) PARTITION_SPEF_$(1)=$(call signoff_spef,track_channel,$(1))
+
+# the netlists and parasitics of the flow's saved stages, for the clock figures
 check_flat_environment = TOP=yachats_tr PARTITION=track_channel \
     TOP_NETLIST=$(CHECK_DIR)/yachats_tr/netlist.v PARTITION_NETLIST=$(CHECK_DIR)/track_channel/netlist.v \
     $(foreach role,$(VIEW_ROLES),LIBS_$(role)="$(CHECK_LIBS_$(role))" TOP_SPEF_$(role)=$(CHECK_DIR)/yachats_tr/$(role).spef \
         PARTITION_SPEF_$(role)=$(CHECK_DIR)/track_channel/$(role).spef)
+
+# The flow's timing of each level's final database beside sign-off's, in both modes at every corner:
+# the flow's own report session, and a session in the timer that sign-off runs on sign-off's
+# netlist and parasitics, with the partition by its timing views at the top as in both. The table
+# holds each side's worst endpoints and fails on a difference over the limit. CORRELATION_SCRIPTS
+# names another copy of the flow's report and extraction scripts, to compare an earlier version.
+CORRELATION_DIR ?= build/corr
+CORRELATION_SCRIPTS ?= flow/scripts
+CORRELATION_ENDPOINTS = 20
+CORRELATION_LIMIT = 0.030
+CORRELATION_LEVELS = track_channel yachats_tr
+CHECK_STA_RUN = sta -no_init -no_splash -exit -threads $(CHECK_THREADS)
+
+correlation_case = base=$(CORRELATION_DIR)/$(1).$(2).$(3); \
+    PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) LEVEL=$(1) MODE=$(2) CORNER=$(3) \
+        ODB=$($(1)_RESULTS)/6_final.odb REPORT=$(CORRELATION_DIR)/reports/$(1) LIBS="$($(1)_LIBS_$(3))" \
+        RULES=$(EXTRACTION_RULES) SIDE=flow REPORT_SCRIPT=$(CORRELATION_SCRIPTS)/report_timing.tcl OUT=$$base.flow.tsv \
+        $(CHECK_PNR_RUN) scripts/correlation.tcl > $$base.flow.log 2>&1 \
+        || { tail -3 $$base.flow.log; echo "$(1) $(2) $(3): flow session failed"; status=1; }; \
+    SIDE=signoff LEVEL=$(1) CORNER=$(3) LIBS="$($(1)_LIBS_$(3))" NETLIST=$(call signoff_netlist,$(1)) \
+        SPEF=$(call signoff_spef,$(1),$(3)) SDC=constraints/$(1)/$(2).sdc OUT=$$base.signoff.tsv \
+        $(CHECK_STA_RUN) scripts/correlation.tcl > $$base.signoff.log 2>&1 \
+        || { tail -3 $$base.signoff.log; echo "$(1) $(2) $(3): sign-off session failed"; status=1; };
+
+.PHONY: correlation
+correlation:
+	@mkdir -p $(CORRELATION_DIR)/reports; status=0; \
+	for file in $(SIGNOFF_TIMING_INPUTS) $(foreach level,$(CORRELATION_LEVELS),$($(level)_RESULTS)/6_final.odb) \
+	    $(CORRELATION_SCRIPTS)/report_timing.tcl $(CORRELATION_SCRIPTS)/extraction.tcl; do \
+	    test -s $$file || { echo "$$file: missing"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "correlation FAIL"; exit 1; fi; \
+	$(foreach level,$(CORRELATION_LEVELS),$(foreach mode,func shift,$(foreach role,$(VIEW_ROLES),\
+	    $(call correlation_case,$(level),$(mode),$(role))))) \
+	if [ $$status -ne 0 ]; then echo "correlation FAIL"; exit 1; fi; \
+	SIDE=table DIR=$(CORRELATION_DIR) TABLE=$(CORRELATION_DIR)/correlation.txt LEVELS="$(CORRELATION_LEVELS)" \
+	    MODES="func shift" CORNERS="$(VIEW_ROLES)" ENDPOINTS=$(CORRELATION_ENDPOINTS) LIMIT=$(CORRELATION_LIMIT) \
+	    tclsh scripts/correlation.tcl || { echo "correlation FAIL"; exit 1; }; \
+	echo "correlation PASS"
 
 # Area figures of each level, the hold report, and the clock trees at the slow corner: the
 # partition's alone, then all of them flat in both modes

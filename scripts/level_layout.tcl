@@ -18,6 +18,8 @@ foreach net [[ord::get_db_block] getNets] {
 # routed stages extracted, placed ones estimated
 set nominal $::env(OUT)/nominal.spef
 if {$routed} {
+    source [file join [file dirname [info script]] .. flow scripts extraction.tcl]
+    restore_cut_resistance
     extract_parasitics -ext_model_file $::env(RULES)
     write_spef $nominal
     puts "parasitics: extracted from the routing"

@@ -3,6 +3,12 @@
 # design will show at each corner
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# setRC.tcl leaves the vias at a tenth of their resistance in the database, where the routed
+# repair's extraction reads them, so the cuts take the technology LEF's values back. The estimates
+# do not read them.
+source [file join [file dirname [info script]] extraction.tcl]
+restore_cut_resistance
+
 set spread [dict create slow 1.12 typical 1.0 fast 0.88]
 set channel [open $::env(PLATFORM_DIR)/setRC.tcl]
 set lines [split [read $channel] \n]
