@@ -10,6 +10,7 @@ include flow/flow.mk
 include scripts/checks.mk
 -include flow/handoff.mk
 -include scripts/hold.mk
+-include scripts/power.mk
 
 .PHONY: help
 help:
