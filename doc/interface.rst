@@ -108,6 +108,7 @@ Partition ports
 ---------------
 
 All ports are registered inside ``track_channel`` on the rising edge of ``clk``, except ``clk`` and ``rst_n``.
+``smp_valid`` also enables the datapath clock gate in the same cycle, so its input budget covers that path too.
 
 .. list-table::
    :header-rows: 1
@@ -249,7 +250,7 @@ Top registers
    * - 0x06
      - ``RT_LOOP``
      - read, write
-     - 0x00A4
+     - 0x00D4
      - bits 3:0 KP, bits 7:4 KI of the engine's loop filter
    * - 0x07
      - ``RT_NOMINAL``
@@ -321,8 +322,9 @@ Track t's registers are at ``0x40 + 16t`` plus the local address below, which th
    * - 0x0
      - ``CONTROL``
      - read, write
-     - 0x9A43
-     - bit 0 timing loop on, bit 1 gain loop on, bits 7:4 KP, bits 11:8 KI, bits 15:12 KG (gain ``2^(8 - K)``)
+     - 0x9D43
+     - bit 0 timing loop on, bit 1 gain loop on, bit 2 ``TRACK_OFF``, bits 7:4 KP, bits 11:8 KI, bits 15:12 KG
+       (gain ``2^(8 - K)``)
    * - 0x1
      - ``GAIN``
      - read, write
@@ -342,12 +344,48 @@ Track t's registers are at ``0x40 + 16t`` plus the local address below, which th
      - ``PHASE``
      - read
      - 0
-     - phase accumulator
+     - phase accumulator; it also advances without samples until the datapath clock gate closes
    * - 0x5
      - ``SYMBOLS``
      - read
      - 0
      - symbol counter
+
+While ``TRACK_OFF`` is set, the track takes ``smp_valid`` as 0: no sample enters the channel, ``buf_valid`` stays low
+and the top's buffer records nothing for the track. ``CONTROL`` reads back the bit as written. Samples resume with the
+first valid sample after the bit is cleared.
+
+Datapath clock gate
+-------------------
+
+The partition's datapath runs on a gated clock, which is open while samples arrive and for 64 cycles after the last
+one (see the design plan, Datapath clock gate). What is seen at the ports is the same as with a free clock, in these
+cases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Seen at the ports and registers
+   * - Samples stop
+     - The soft outputs of the samples already taken leave with their usual latency. ``PHASE`` goes on advancing by the
+       advance every cycle for 64 cycles after the last sample, and then holds, as do ``INTEG``, ``SYMBOLS`` and
+       ``GAIN``. ``soft_valid`` and ``buf_valid`` stay low.
+   * - Samples resume after the gate has closed
+     - The first sample is taken at the edge after it reaches the pins and its soft output leaves after the usual
+       latency, 34 cycles to the dclk output register for the first of a pair.
+   * - Samples resume within 64 cycles
+     - The gate has not closed, and the phase has moved on with the ADC through the gap.
+   * - ``TRACK_OFF`` set
+     - As if the samples stopped at the write: the last sample taken is the one at the pins in the cycle after the
+       write's ``cfg_write`` strobe at the partition.
+   * - ``TRACK_OFF`` cleared
+     - The first valid sample at the pins from the second cycle after the strobe on is taken, as after a stop.
+   * - A ``GAIN`` write while the gate is closed
+     - The gate opens for the one edge that loads the gain. ``GAIN`` reads the new value and ``PHASE`` does not move.
+   * - A ``NOMINAL`` write while the gate is closed
+     - ``NOMINAL`` reads the new value at once. The loop uses it from the first edge that the gate passes, when samples
+       resume.
 
 Where requests meet
 -------------------
@@ -360,6 +398,11 @@ Where requests meet
    * - A ring write of ``GAIN`` in the cycle the gain loop updates
      - The write wins; the loop's update of that cycle is lost. The partition registers ``cfg_*``, so a write takes
        effect at the second ``clk`` edge after the strobe.
+   * - A sample at the pins in the cycle a write sets ``TRACK_OFF``
+     - Samples at the pins up to the cycle after the strobe are taken, and none from the second cycle after it, the
+       cycle in which the bit is first set.
+   * - A ``GAIN`` write in the cycle the gate would close
+     - The gate closes one edge later. That edge loads the gain, and the phase does not move.
    * - A write of 1 to a sticky ``RT_STATUS`` bit in the cycle hardware sets it
      - The bit stays set, so no event is lost.
    * - Two re-timing requests in one cycle
@@ -394,7 +437,8 @@ Resets
      - Ports while it is asserted
    * - ``srst_n``
      - Resets every sclk register: the partitions, buffer writers, queue, engine, FIFO, registers to their reset values,
-       pair registers. Queued requests are lost.
+       pair registers. Queued requests are lost. After the reset each partition's datapath clock gate stays closed until
+       the track's first sample, so ``PHASE`` and ``SYMBOLS`` read 0 until then.
      - ``smp_valid`` ignored; ``soft_valid`` and ``rt_valid`` 0 from the first dclk edge after the dclk side sees the
        reset; ``prior_ready`` 0; a ring access to this node that overlaps the reset, from the end of its request
        frame to the start of its response, is answered with status 1.
@@ -409,4 +453,8 @@ Resets
 
 After each reset ends, the port behind it accepts a transfer in the first cycle: a sample in the first sclk cycle after
 ``srst_n`` is released at the synchronizer, a prior word at the first dclk edge at which ``prior_ready`` is high, and a
-frame starting in the first rclk cycle after the ring node leaves reset.
+frame starting in the first rclk cycle after the ring node leaves reset. A sample in that first sclk cycle opens the
+datapath clock gate for itself, so its soft output leaves with the usual latency. A partition register write whose
+``cfg_write`` strobe comes in that cycle takes effect at the second edge, as at any time, and a ``CONTROL`` write that
+sets ``TRACK_OFF`` there lets the track take only the samples of the first two cycles. ``rrst_n`` and ``drst_n`` leave
+``TRACK_OFF`` and the gates as they are.

@@ -79,7 +79,8 @@ Input register (stage 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``smp_data`` and ``smp_valid`` are registered at the partition's west edge. While ``rst_n`` is low the valid bit is
-held at 0, so no sample is accepted during reset.
+held at 0, so no sample is accepted during reset. While the ``TRACK_OFF`` bit of ``CONTROL`` is set, ``smp_valid`` is
+taken as 0, so the track ignores its samples as if the tape had stopped.
 
 Gain stage (stages 2 and 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,9 +99,17 @@ the end of that cycle.
 The phase accumulator ``acc`` is a 16-bit unsigned fraction of a symbol. In a cycle where ``x0`` is valid it forms
 ``sum = acc + adv`` (17 bits) and sets ``acc <= sum[15:0]`` at the end of the cycle. The carry ``sum[16]`` means that a
 symbol instant fell between ``x1`` and ``x0``, and an interpolant is made from this window with the phase index
-``mu = ~sum[15:11]`` (5 bits, bitwise inverse). In a cycle with no valid ``x0``, ``acc`` holds and no interpolant is made.
-The advance ``adv`` comes from the loop filter and lies in 0..65535, below one symbol, so the accumulator wraps at most
-once a cycle. The symbol counter ``symbols`` (16 bits, wrapping) counts the carries.
+``mu = ~sum[15:11]`` (5 bits, bitwise inverse). The advance ``adv`` comes from the loop filter and lies in 0..65535,
+below one symbol, so the accumulator wraps at most once a cycle. The symbol counter ``symbols`` (16 bits, wrapping)
+counts the carries of cycles with a valid ``x0``.
+
+In the live channel the accumulator runs freely: in a cycle with no valid ``x0`` it still takes ``acc <= sum[15:0]``,
+because the ADC runs on through a dropout and the symbol instants move on with it. A carry in such a cycle makes no
+interpolant and is not counted, since its symbol is lost, and the window does not shift. For example, after a dropout
+of 40 cycles at the nominal advance of 64888, the accumulator has moved on by 40 times 64888 modulo 65536 and
+``symbols`` has not changed, although about 39.6 symbol instants have passed. The engine's accumulator advances only on
+valid samples, because the engine reads the buffer without gaps. While the datapath clock gate is closed (see below)
+the accumulator stops like every other datapath register.
 
 Stage 4 registers the four coefficients for ``mu`` and the four window samples. Stage 5 registers the four products.
 Stage 6 registers the interpolant ``y = sat8((c0*x3 + c1*x2 + c2*x1 + c3*x0 + 32) >>> 6)`` and its valid bit.
@@ -203,8 +212,13 @@ Loop filter and gain loop (stage 18)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The loop filter is proportional and integral, with gains set by shifts. Each gain is a power of two,
-``2^(8 - K)`` for a shift setting K of 0 to 15, so that ``scale(e, K) = (e <<< 8) >>> K``. On a valid timing error with
-the timing loop enabled::
+``2^(8 - K)`` for a shift setting K of 0 to 15, and the shift rounds to nearest, halves upward::
+
+    scale(e, K) = ((e <<< 8) + ((1 << K) >> 1)) >>> K
+
+For K up to 8 the result is exact. Above 8 this equals the plain shift plus the first bit that it drops, which is how
+the RTL adds it, as a carry. For example ``scale(-104, 12) = -6`` and ``scale(1, 9) = 1``, where the plain shift gives
+-7 and 0. On a valid timing error with the timing loop enabled::
 
     integ <= clamp(integ + scale(et, KI), -512, 511)     (a 16-bit register)
     adv   <= clamp(nominal + integ + scale(et, KP), 0, 65535)
@@ -219,12 +233,70 @@ The gain accumulator ``gacc`` is 16 bits unsigned with ``G = gacc[15:6]``. On a 
 enabled, ``gacc <= clamp(gacc - scale(eg, KG), 0, 65535)``. Its reset value is 256 * 64 (unity gain). A register write
 of the gain loads ``gacc = G_written * 64`` and takes precedence over the loop's update in the same cycle.
 
-The integrator's range of -512 to 511 covers about 0.8% of the nominal advance, more than the tape's 0.5%. It is
-held that narrow because the shifts round toward minus infinity: while the loop slips, the detector's output averages
-about zero and the rounding alone walks a wider integrator into a false lock at a frequency error of several percent.
-With the reference model at 7.5 LSB rms noise, 42 of 192 acquisitions never locked with a 16-bit integrator and the
-shift KI at 11, and 1 of 192 with the range above and KI at 10. The default shifts (KP 4, KI 10, KG 9) are given in
-the ports and registers document (register ``CONTROL``).
+The integrator's range of -512 to 511 covers about 0.8% of the nominal advance, more than the tape's 0.5%. The model
+needs about -310 at -0.5% speed and +410 at +0.5%. The default shifts are KP 4, KI 13 and KG 9 (``CONTROL`` reset
+0x9D43, the engine's ``RT_LOOP`` reset 0x00D4).
+
+**Why the loop rounds to nearest and runs freely.** The first design shifted toward minus infinity, with KI at 10 and
+an accumulator that stopped in a dropout. At 7.5 LSB rms noise and +0.5% speed with a dropout every few hundred
+samples, the model showed tracks that ended locked on the wrong integrator sign, slipping about 1.1% off frequency.
+Three faults added up. The floor of each shift walks the integrator downward by about half an LSB an update while the
+loop slips and the errors average zero. At KI 10 the integrator wanders by 100 to 200 LSB within 100 symbols, enough to
+kick the loop out of lock, after which it can walk to the wrong side of its range. And an accumulator that stops in a
+dropout while the ADC runs on turns every dropout into a phase jump of up to half a symbol, which the loop must
+re-acquire from near the dead zone of its detector, since the detector gives almost no error beyond about 0.3 symbol.
+Rounding to nearest removes the drift, KI 13 cuts the integrator's step to an eighth, and the free-running
+accumulator carries the phase across dropouts of up to 64 cycles. The model's figures over the acceptance below (948
+acquisitions on 96 tracks, 16 seeds a speed) are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop
+     - Acquisitions never locked
+     - Tracks ending on the wrong sign
+     - Bit error rate with frequent dropouts, all symbols
+   * - floor, KI 10, accumulator stops (first design)
+     - 102
+     - 5
+     - 3.2% to 3.6%
+   * - nearest, KI 12, accumulator stops
+     - 28
+     - 0
+     - 1.8% to 3.1%
+   * - floor, KI 10, free-running accumulator
+     - 51
+     - 2
+     - 2.0% to 3.1%
+   * - nearest, KI 12, free-running accumulator
+     - 1
+     - 0
+     - 0.7% to 1.4%
+   * - nearest, KI 13, free-running accumulator (chosen)
+     - 2
+     - 0
+     - 0.7% to 1.8%
+
+KI 12 and KI 13 differ little at 16 seeds, so both were run at 64 seeds a speed (3,807 acquisitions on 384 tracks).
+KI 12 missed 33 locks and left 2 tracks on the wrong sign, one of them a false lock from reset at -0.5%. KI 13 missed 5
+and left none on the wrong sign, so KI 13 is the default. The misses that remain are slow acquisitions from reset at
++0.5% (up to 2,700 symbols) and slips from noise in a clean stretch with the integrator near its limit, after which
+the loop hangs near half a symbol for several hundred symbols. The loop therefore still misses its acceptance by a
+few events in a thousand.
+**Acceptance.** The loop is judged in the reference model at 7.5 LSB rms noise, at tape speeds of -0.5%, nominal and
++0.5%, with 16 seeds a speed, on two patterns of one track each:
+
+* the pattern of the first loop study: 10,000 samples, a phase step of half a symbol at sample 4,000 and dropouts of 50
+  and 23 cycles at samples 6,500 and 8,500;
+* frequent dropouts: 14,000 samples, continuous for the first 4,000, then dropouts of 5 to 60 cycles, the next one
+  starting 300 to 900 samples after the start of the last, until sample 12,800.
+
+The loop is locked at a symbol when the 100 interpolants from that one on have an rms phase error below 0.12 symbol,
+against the recorded symbol instants. Every event (reset, phase step or dropout) must be followed by a lock that starts
+after the event and whose 100 symbols end before the next event. A track ends on the wrong sign when the median of
+``integ`` over its last 1,000 symbols has the opposite sign to the speed error, or, at nominal speed, lies beyond
+half the value for 0.5% (162). No event may miss its lock and no track may end on the wrong sign. The figures of each
+run are in the run record of the loop lock.
 
 Soft output and buffer tap (stage 32)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -237,6 +309,40 @@ The buffer tap registers the gain-corrected sample once more at the east edge (`
 with the loop state that applied just before that sample: ``lp_phase`` is ``acc``, ``lp_symbol`` is ``symbols`` and
 ``lp_integ`` is ``integ``, each as it stood in the cycle when the sample was ``x0``. The engine can then restart the
 loop at that sample.
+
+The soft-output register is reset synchronously and stays on the partition's free clock, while the buffer tap is part
+of the gated datapath.
+
+Datapath clock gate
+~~~~~~~~~~~~~~~~~~~
+
+A track whose tape has stopped, or whose buffer is frozen for a long re-timing pass, has nothing to do, so the
+partition gates the clock of its datapath. The input register, gain stage, interpolator, detector, error detectors,
+loop filter, gain loop and buffer tap run on the output of ``u_datapath_gate``, an instance of the clock-gate wrapper
+(the kit's latch gate, test enable on ``scan_en``). The register block, the soft-output register and a 7-bit idle
+counter ``idle_count`` stay on ``clk``.
+
+``idle_count`` is set to 0 by an edge that takes a sample into the input register and otherwise counts edges up to 64,
+where it stays. Reset sets it to 64. The gate's enable ``datapath_enable`` is high in a cycle when a sample is accepted
+at the pins (``smp_valid`` high, ``TRACK_OFF`` clear), when ``idle_count`` is below 64, or when a ``GAIN`` write is
+applied at the coming edge. The gate therefore passes the edge that takes each sample and the 64 edges after the last
+one. For example, with the last sample at the pins in cycle 1000, edges 1001 to 1065 pass and edge 1066 is the first
+that is held. A sample at the pins in cycle 2000 opens edge 2001 for itself, so the latency is unchanged.
+
+The 64 cycles cover the 32-stage pipeline, so every valid bit has cleared and the soft-output register holds an invalid
+output before the gate closes. They also let the free-running accumulator carry the phase across a dropout of up to 64
+cycles, the same time after which the top's buffer writer pads a partial word. A longer gap stops the accumulator 64
+cycles after the last sample, and the loop re-acquires when samples return.
+
+After reset the gate stays closed until the first sample, so ``PHASE`` reads 0 until then. ``GAIN`` is the only
+register held in the datapath that a write changes, so a ``GAIN`` write opens the gate for the one edge that loads the
+gain accumulator. At that edge the interpolator's accumulator is loaded with its own value, so that a register write
+never moves the phase. ``CONTROL`` and ``NOMINAL`` are in the register block on ``clk``. The advance register follows
+``NOMINAL`` at the next edge that the gate passes.
+
+``datapath_enable`` is formed from the ``smp_valid`` pin, so the gate's enable takes the sample ports' input budget.
+In ``shift`` the test enable holds the gate open, so every datapath register shifts on tclk, and in capture the gate
+works as in function.
 
 Latency from sample pin to soft-output pin
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -333,6 +439,8 @@ The engine reuses the partition's modules. Each of them (gain stage, interpolato
 detector, error detectors with loop filter) has an ``enable`` input and a synchronous ``clear``. When ``enable`` is low, no register of the module
 changes. The partition ties it high, and the engine lowers it to stall. The interpolator and the loop filter also take
 a load strobe that sets ``acc``, ``integ`` and ``adv`` at the start of a pass, and the detector takes the prior ``r``.
+The interpolator's parameter ``FREE_RUNNING`` makes its accumulator advance in cycles without a valid ``x0``. It is off
+by default and only the partition's instance sets it.
 
 Top
 ---
@@ -378,13 +486,14 @@ four tracks and are served in request order, one pass at a time, once their trac
 A pass reads the segment oldest first, one sample a cycle, through the engine's own interpolator, detector and timing
 loop, with the gain stage left out because the buffer holds gain-corrected samples. At the start it loads ``acc`` and
 ``integ`` from the segment's checkpoint and sets ``adv = clamp(nominal + integ, 0, 65535)``, with ``nominal`` from
-register ``RT_NOMINAL``; the window, the detector and the error detectors start from reset values. The sample
-read from the buffer enters the engine's own ``x0`` register, so the engine's loop has the live channel's delay. Its
-timing loop is always on, and it has no gain loop. The engine emits
-exactly ``N`` soft outputs, taken like the live channel's from position 23 of state 0. If the segment gives fewer
-valid outputs, the engine waits until its last interpolant has left the detector and then emits zero outputs
-(``000000``, zero reliability) up to ``N``, and sets the short-segment flag. If the segment gives more, the pass ends
-with the ``N``-th output and the rest are dropped.
+register ``RT_NOMINAL``; the window, the detector and the error detectors start from reset values. The sample read from
+the buffer enters the engine's own ``x0`` register, so the engine's loop has the live channel's delay. Its timing loop
+is always on, rounds like the live channel's, and it has no gain loop. Its accumulator advances on valid samples only,
+so where the segment spans a dropout the engine's phase differs from the live channel's after it. The engine emits
+exactly ``N`` soft outputs, taken like the live channel's from position 23 of state 0. If the segment gives fewer valid
+outputs, the engine waits until its last interpolant has left the detector and then emits zero outputs (``000000``, zero
+reliability) up to ``N``, and sets the short-segment flag. If the segment gives more, the pass ends with the ``N``-th
+output and the rest are dropped.
 
 **Priors.** With priors, each interpolant takes one prior from the prior FIFO as its branch metrics are formed,
 the low half of a FIFO word first. The FIFO holds 16 words of two 6-bit priors and takes both priors of a dclk word in
@@ -565,7 +674,8 @@ Verification
 The reference model in ``model/`` is written from this document and is bit-exact and cycle-exact for a track channel,
 and bit-exact for a re-timing pass. A channel generator, also in ``model/``, writes the test inputs in ``tests/cases/``:
 an EPR4 read-back signal at 1.01 samples per symbol with noise, tape speed from -0.5% to +0.5%, phase steps and valid
-gaps, with the model's expected outputs.
+gaps, with the model's expected outputs. The loop check in ``model/`` runs the timing loop's acceptance (see Loop filter
+and gain loop) and exits with an error when it is not met.
 
 The self-checking testbench in ``tb/`` drives the top, compares every soft output and every re-timing output with the
 model bit for bit, and measures the pin-to-pin latency of every soft output. It has at most twelve runs, under 40 s

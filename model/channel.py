@@ -3,14 +3,20 @@
 from dataclasses import dataclass
 from fractions import Fraction
 
-CONTROL_RESET = 0x9A43
+CONTROL_RESET = 0x9D43
 GAIN_RESET = 256
 NOMINAL_RESET = 64888
 REL_WINDOW = 20
 
 # loop filter arithmetic
-SCALE_ROUNDING = False
+SCALE_ROUNDING = True
 INTEG_LIMIT = 511
+
+# datapath clock gate and register addresses
+IDLE_LIMIT = 64
+CONTROL_ADDRESS = 0x0
+GAIN_ADDRESS = 0x1
+NOMINAL_ADDRESS = 0x2
 
 POSITIONS = 24
 POSITION_MASK = (1 << POSITIONS) - 1
@@ -34,8 +40,9 @@ def sat12(value):
 
 
 def scale(error, shift):
-    # Python's >> on int is arithmetic and rounds toward minus infinity. With SCALE_ROUNDING
-    # half an LSB is added first, because the bare shift biases the integrator downward.
+    # Python's >> on int is arithmetic and rounds toward minus infinity. Half an LSB is added
+    # first, because the bare shift walks the integrator down while the loop slips. Clearing
+    # SCALE_ROUNDING gives the floor of the first design, for the loop check only.
     if SCALE_ROUNDING:
         return ((error << 8) + ((1 << shift) >> 1)) >> shift
     return (error << 8) >> shift
@@ -65,15 +72,18 @@ class Control:
     timing_loop: bool = True
     gain_loop: bool = True
     kp: int = 4
-    ki: int = 11
+    ki: int = 13
     kg: int = 9
+    track_off: bool = False
 
     @classmethod
     def from_word(cls, word):
-        return cls(bool(word & 1), bool(word & 2), (word >> 4) & 15, (word >> 8) & 15, (word >> 12) & 15)
+        return cls(bool(word & 1), bool(word & 2), (word >> 4) & 15, (word >> 8) & 15, (word >> 12) & 15,
+                   bool(word & 4))
 
     def word(self):
-        return int(self.timing_loop) | int(self.gain_loop) << 1 | self.kp << 4 | self.ki << 8 | self.kg << 12
+        return (int(self.timing_loop) | int(self.gain_loop) << 1 | int(self.track_off) << 2 | self.kp << 4
+                | self.ki << 8 | self.kg << 12)
 
 
 def _trellis():
@@ -162,14 +172,16 @@ class Datapath:
 
     The live channel feeds raw samples through the input register and gain stage. The
     re-timing engine sets gain_stage=False and feeds gain-corrected samples straight into
-    the x0 register, with the loop state loaded by load().
+    the x0 register, with the loop state loaded by load(). With free_running, which is the
+    live channel's default, the phase accumulator also advances in cycles without a valid x0.
     """
 
     def __init__(self, control=Control(), nominal=NOMINAL_RESET, gain=GAIN_RESET,
-                 rel_window=REL_WINDOW, gain_stage=True, record=False):
+                 rel_window=REL_WINDOW, gain_stage=True, record=False, free_running=None):
         self.control = control
         self.nominal = nominal
         self.gain_stage = gain_stage
+        self.free_running = gain_stage if free_running is None else free_running
         self.record = record
         self.interpolants = []
 
@@ -214,9 +226,11 @@ class Datapath:
         self.integ = integ
         self.adv = clamp(self.nominal + integ, 0, 65535)
 
-    def step(self, sample, valid, line=None, prior=0):
+    def step(self, sample, valid, line=None, prior=0, gain_write=None, hold_phase=False):
         """One rising edge. sample/valid/line are the values on the inputs in this cycle;
-        prior is the prior of the interpolant that forms its branch metrics in this cycle."""
+        prior is the prior of the interpolant that forms its branch metrics in this cycle;
+        gain_write is a gain that a register write loads at this edge, and hold_phase keeps a
+        free-running accumulator still at it."""
         control = self.control
 
         # stage 1 to 3: input register, gain product, round and saturate
@@ -245,6 +259,9 @@ class Datapath:
                 if self.record:
                     self.interpolants.append((self.x0_line, self.window_lines[0], self.window_lines[1], mu,
                                               self.integ, self.gain))
+        elif self.free_running and not hold_phase:
+            # the ADC runs on in a dropout: the phase moves, but its symbols are lost and not counted
+            next_acc = (self.acc + self.adv) & 0xFFFF
         next_tap = (self.x0, self.x0_valid, self.acc, self.integ, self.symbols, self.x0_line)
 
         # stage 5 and 6: products and sum
@@ -285,6 +302,8 @@ class Datapath:
             next_adv = clamp(self.nominal + self.integ + scale(self.timing_error, control.kp), 0, 65535)
         if self.error_valid and control.gain_loop and self.gain_stage:
             next_gain_accumulator = clamp(self.gain_accumulator - scale(self.gain_error, control.kg), 0, 65535)
+        if gain_write is not None:
+            next_gain_accumulator = gain_write * 64
 
         # stage 32: soft output from survivor position 23
         out_valid, out_bit, out_rel, out_line = self.detector.entry(OUTPUT_TAP)
@@ -327,21 +346,64 @@ class TapSample:
 
 
 class TrackChannel:
-    """Live channel of one track from the input register to the soft-output register."""
+    """Live channel of one track from the input register to the soft-output register.
+
+    The datapath steps only on the clock edges that its gate passes: while a sample is accepted at
+    the pins, for IDLE_LIMIT cycles after the last one, and at the edge that loads a GAIN write,
+    where the phase accumulator holds. The soft-output register is on the free clock, but the
+    detector has drained long before the gate closes, so it holds an invalid output then.
+    """
 
     def __init__(self, control=Control.from_word(CONTROL_RESET), nominal=NOMINAL_RESET,
-                 gain=GAIN_RESET, rel_window=REL_WINDOW, record=False):
-        self.datapath = Datapath(control, nominal, gain, rel_window, gain_stage=True, record=record)
+                 gain=GAIN_RESET, rel_window=REL_WINDOW, record=False, free_running=True):
+        self.datapath = Datapath(control, nominal, gain, rel_window, gain_stage=True, record=record,
+                                 free_running=free_running)
         self.cycle = 0
         self.soft = []
+        self.idle = IDLE_LIMIT
+        self.gate_open = False
+        self.strobe = None
+        self.write_pending = None
+
+    def write(self, address, value):
+        """A register write strobe (cfg_write, cfg_addr, cfg_wdata) in the cycle of the next step."""
+        self.strobe = (address, value & 0xFFFF)
+
+    def register(self, address):
+        path = self.datapath
+        values = {CONTROL_ADDRESS: path.control.word(),
+                  GAIN_ADDRESS: path.gain, NOMINAL_ADDRESS: path.nominal, 0x3: path.integ & 0xFFFF,
+                  0x4: path.acc, 0x5: path.symbols}
+        return values.get(address, 0)
 
     def step(self, sample, valid, line=None):
         """Apply one cycle of pin values and return the soft and buffer-tap registers after the edge."""
         if line is None:
             line = self.cycle
-        self.datapath.step(sample, valid, line)
-        self.cycle += 1
         path = self.datapath
+        accepted = int(bool(valid) and not path.control.track_off)
+        gain_write = None
+        if self.write_pending is not None and self.write_pending[0] == GAIN_ADDRESS:
+            gain_write = self.write_pending[1] & 0x3FF
+
+        running = bool(accepted or self.idle < IDLE_LIMIT)
+        self.gate_open = running or gain_write is not None
+        if self.gate_open:
+            path.step(sample, accepted, line, gain_write=gain_write, hold_phase=not running)
+        elif path.soft_valid or path.detector.valid:
+            raise RuntimeError("datapath gate closed before the detector drained")
+        self.idle = 0 if accepted else min(self.idle + 1, IDLE_LIMIT)
+
+        # the bus input registers delay a write by one edge, so it acts at the second edge after the strobe
+        if self.write_pending is not None:
+            address, value = self.write_pending
+            if address == CONTROL_ADDRESS:
+                path.control = Control.from_word(value)
+            elif address == NOMINAL_ADDRESS:
+                path.nominal = value
+        self.write_pending, self.strobe = self.strobe, None
+
+        self.cycle += 1
         if path.soft_valid:
             self.soft.append(SoftOutput(path.soft, path.soft_line))
         data, tap_valid, phase, integ, symbol, tap_line = path.buffer_tap

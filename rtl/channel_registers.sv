@@ -16,6 +16,7 @@ module channel_registers #(
     input  logic [15:0] symbols,
     output logic        timing_on,
     output logic        gain_on,
+    output logic        track_off,
     output logic [3:0]  kp,
     output logic [3:0]  ki,
     output logic [3:0]  kg,
@@ -73,8 +74,8 @@ module channel_registers #(
     assign gain_value = write_data_q[9:0];
 
     // CONTROL
-    // Bits 3:2 have no field, so they have no register.
-    logic [1:0]  loop_on_q;
+    // Bit 3 has no field, so it has no register.
+    logic [2:0]  control_flags_q;
     logic [11:0] loop_shift_q;
     logic        control_clk;
 
@@ -87,16 +88,17 @@ module channel_registers #(
 
     always_ff @(posedge control_clk or negedge rst_n) begin
         if (!rst_n) begin
-            loop_on_q <= CONTROL_RESET[1:0];
+            control_flags_q <= CONTROL_RESET[2:0];
             loop_shift_q <= CONTROL_RESET[15:4];
         end else begin
-            loop_on_q <= write_data_q[1:0];
+            control_flags_q <= write_data_q[2:0];
             loop_shift_q <= write_data_q[15:4];
         end
     end
 
-    assign timing_on = loop_on_q[0];
-    assign gain_on = loop_on_q[1];
+    assign timing_on = control_flags_q[0];
+    assign gain_on = control_flags_q[1];
+    assign track_off = control_flags_q[2];
     assign kp = loop_shift_q[3:0];
     assign ki = loop_shift_q[7:4];
     assign kg = loop_shift_q[11:8];
@@ -124,7 +126,7 @@ module channel_registers #(
 
     always_comb begin
         case (address_q)
-            CONTROL_ADDRESS: read_data = {loop_shift_q, 2'b00, loop_on_q};
+            CONTROL_ADDRESS: read_data = {loop_shift_q, 1'b0, control_flags_q};
             GAIN_ADDRESS: read_data = {6'd0, gain};
             NOMINAL_ADDRESS: read_data = nominal;
             INTEG_ADDRESS: read_data = integ;

@@ -1,9 +1,12 @@
 // Cubic Lagrange interpolator and phase accumulator, stages 4 to 6.
 // Every valid x0 steps the accumulator by adv, and a carry means a symbol instant fell inside the
 // window, so stage 4 registers the coefficients for mu = ~sum[15:11]. Stage 5 registers the four
-// products and stage 6 the rounded, saturated interpolant.
+// products and stage 6 the rounded, saturated interpolant. With FREE_RUNNING the accumulator also
+// steps in cycles without a valid x0, where a carry makes no interpolant and is not counted.
 
-module interpolator (
+module interpolator #(
+    parameter bit FREE_RUNNING = 1'b0
+) (
     input  logic        clk,
     input  logic        rst_n,
     input  logic        enable,
@@ -43,7 +46,7 @@ module interpolator (
             acc <= load_acc;
         end else if (clear) begin
             acc <= '0;
-        end else if (enable && x0_valid) begin
+        end else if (enable && (x0_valid || FREE_RUNNING)) begin
             acc <= sum[15:0];
         end
     end

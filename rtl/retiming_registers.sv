@@ -96,7 +96,7 @@ module retiming_registers (
             request_value_q <= '0;
             request_count <= '0;
             stall_limit <= 16'd1024;
-            loop_q <= 8'ha4;
+            loop_q <= 8'hd4;
             nominal <= 16'd64888;
         end else begin
             if (request) begin

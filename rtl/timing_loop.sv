@@ -32,9 +32,10 @@ module timing_loop #(
     localparam int DELAY = 10;
     localparam logic [15:0] UNITY_GAIN = 16'd16384;
 
-    // Loop gains are 2^(8 - K).
-    function automatic logic signed [19:0] scale(input logic signed [11:0] error, input logic [3:0] shift);
-        return signed'({error, 8'd0}) >>> shift;
+    // Loop gains are 2^(8 - K), rounded to nearest with halves upward. The shift keeps one bit more
+    // than the result, and that first dropped bit goes into the loop's adder as a carry.
+    function automatic logic signed [20:0] scale(input logic signed [11:0] error, input logic [3:0] shift);
+        return signed'({error, 9'd0}) >>> shift;
     endfunction
 
     // EPR4 level d = a(k) + a(k-1) - a(k-2) - a(k-3), twice the same sum over the decision bits
@@ -114,22 +115,30 @@ module timing_loop #(
     // One adder serves the loop, the load and the clear: the advance is always the clamp of
     // nominal, an integrator value and the proportional term.
     logic               timing_step;
+    logic signed [20:0] integ_scaled;
+    logic signed [19:0] integ_step;
     logic signed [20:0] integ_sum;
     logic signed [15:0] integ_next;
     logic signed [16:0] integ_operand;
+    logic signed [20:0] proportional_scaled;
     logic signed [19:0] proportional;
+    logic               proportional_round;
     logic signed [21:0] advance_sum;
     logic [15:0]        adv_next;
 
     assign timing_step = error_valid_q && timing_on;
-    assign integ_sum = 21'(signed'(integ)) + 21'(scale(timing_error_q, ki));
-    // The integrator is held to -512..511, about 0.8% of the nominal advance. A wider range lets it walk
-    // into a false lock while the loop slips, because the shifts round toward minus infinity.
+    assign integ_scaled = scale(timing_error_q, ki);
+    assign integ_step = integ_scaled[20:1];
+    assign integ_sum = 21'(signed'(integ)) + 21'(integ_step) + 21'(integ_scaled[0]);
+    // The integrator is held to -512..511, about 0.8% of the nominal advance.
     assign integ_next = integ_sum > 21'sd511 ? 16'sd511 : integ_sum < -21'sd512 ? -16'sd512 : integ_sum[15:0];
 
     assign integ_operand = load ? 17'(signed'(load_integ)) : clear ? 17'sd0 : 17'(signed'(integ));
-    assign proportional = (timing_step && !load && !clear) ? scale(timing_error_q, kp) : 20'sd0;
-    assign advance_sum = signed'({6'd0, nominal}) + 22'(integ_operand) + 22'(proportional);
+    assign proportional_scaled = (timing_step && !load && !clear) ? scale(timing_error_q, kp) : 21'sd0;
+    assign proportional = proportional_scaled[20:1];
+    assign proportional_round = proportional_scaled[0];
+    assign advance_sum = signed'({6'd0, nominal}) + 22'(integ_operand) + 22'(proportional)
+                         + 22'(proportional_round);
     assign adv_next = advance_sum < 22'sd0 ? 16'd0 : advance_sum > 22'sd65535 ? 16'hffff : advance_sum[15:0];
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -154,12 +163,16 @@ module timing_loop #(
 
     // gain loop
     logic               gain_step;
+    logic signed [20:0] gain_scaled;
+    logic signed [19:0] gain_correction;
     logic signed [21:0] gain_sum;
     logic [15:0]        gain_next;
     logic [15:0]        gain_accumulator_q;
 
     assign gain_step = error_valid_q && gain_on;
-    assign gain_sum = signed'({6'd0, gain_accumulator_q}) - 22'(scale(gain_error_q, kg));
+    assign gain_scaled = scale(gain_error_q, kg);
+    assign gain_correction = gain_scaled[20:1];
+    assign gain_sum = signed'({6'd0, gain_accumulator_q}) - 22'(gain_correction) - 22'(gain_scaled[0]);
     assign gain_next = gain_sum < 22'sd0 ? 16'd0 : gain_sum > 22'sd65535 ? 16'hffff : gain_sum[15:0];
 
     // A register write of the gain wins over the loop's update in the same cycle.
