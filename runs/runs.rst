@@ -117,3 +117,33 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 738,522
+   * - 010-loop-lock
+     - 9de0b2d
+     - model
+     - reference model, bench on RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 011-timing-correlation
+     - 7e6e7f0
+     - both
+     - flow and sign-off timing on run 009's layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 012-sram-power
+     - 07db2d9
+     - yachats_tr
+     - power on run 009's layouts
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
