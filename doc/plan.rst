@@ -295,7 +295,7 @@ The loop is locked at a symbol when the 100 interpolants from that one on have a
 against the recorded symbol instants. Every event (reset, phase step or dropout) must be followed by a lock that starts
 after the event and whose 100 symbols end before the next event. A track ends on the wrong sign when the median of
 ``integ`` over its last 1,000 symbols has the opposite sign to the speed error, or, at nominal speed, lies beyond
-half the value for 0.5% (162). No event may miss its lock and no track may end on the wrong sign. The figures of each
+half the value for 0.5% (162). No event may miss its lock and no track may end on the wrong sign. A cycle slip can hide inside this rule, since the phase error is taken to the nearest symbol, so the check also counts slips: neighbouring interpolants in lock, with no dropout in their windows, whose nearest recorded symbols are not consecutive. The new loop shows none in the acceptance, and the first design one. The figures of each
 run are in the run record of the loop lock.
 
 Soft output and buffer tap (stage 32)

@@ -85,13 +85,21 @@ def run(job):
         locked[first:first + WINDOW] = window_rms(result.phase_error, first) < LOCKED_RMS
     errors = int((result.error & locked).sum())
 
+    # A cycle slip shows as two neighbouring interpolants, both in lock and with no dropout between them,
+    # whose nearest recorded symbols are not consecutive.
+    # Interpolants whose window spans a dropout are left out.
+    whole = np.array([x2 is not None and x0 - x2 == 2 for x0, _, x2, *_ in live.datapath.interpolants[:count]])
+    neighbours = (np.diff(result.line) <= 2) & locked[1:] & locked[:-1] & whole[1:] & whole[:-1]
+    slips = int((neighbours & (np.diff(result.symbol) != 1)).sum())
+
     integ = int(np.median(result.integ[-TAIL:]))
     if speed == 1.0:
         wrong = abs(integ) > NOMINAL_INTEG_LIMIT
     else:
         wrong = np.sign(integ) != np.sign(speed - 1.0)
     return dict(pattern=pattern, speed=speed, seed=seed, times=times, locked=int(locked.sum()), errors=errors,
-                integ=integ, wrong=bool(wrong), all_errors=int(result.error.sum()), symbols=count)
+                integ=integ, wrong=bool(wrong), all_errors=int(result.error.sum()), symbols=count,
+                slips=slips)
 
 
 def main(argv=None):
@@ -132,7 +140,7 @@ def main(argv=None):
     print(f"lock: a {WINDOW}-symbol window with rms phase error below {LOCKED_RMS} symbol, between an event "
           f"(reset, phase step or dropout) and the next")
     print("pattern   speed  events  never locked  wrong-sign ends  slowest lock (reset, step / dropout)  "
-          "BER in lock  BER overall")
+          "BER in lock  BER overall  slips in lock")
     never_total = wrong_total = 0
     for pattern in patterns:
         for speed in SPEEDS:
@@ -147,8 +155,9 @@ def main(argv=None):
             overall = sum(entry["all_errors"] for entry in rows) / sum(entry["symbols"] for entry in rows)
             never_total += never
             wrong_total += wrong
+            slips = sum(entry["slips"] for entry in rows)
             print(f"{pattern:9s} {speed:.3f} {len(times):7d} {never:13d} {wrong:16d} {acquire:20d} / {relock:<16d}"
-                  f"{errors / max(locked, 1):12.2e} {overall:12.2e}")
+                  f"{errors / max(locked, 1):12.2e} {overall:12.2e} {slips:14d}")
             if args.verbose:
                 for entry in rows:
                     missed = [f"{kind} {number}" for number, (kind, time) in enumerate(entry["times"])

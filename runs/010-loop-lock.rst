@@ -104,6 +104,8 @@ sign, one a false lock from reset at -0.5%. KI 13 missed 5 and left none on the 
 Narrower loops did worse: KP 3 or 5 with KI 12 or 13 missed 24 to 81 of 1,878 events at 32 seeds. A wider integrator
 (``--integ-limit 767`` or 1023) did not change the misses.
 
+The check also counts cycle slips in lock, between neighbouring interpolants with no dropout in their windows: none with the new loop and one with the first design's settings. Slips across a dropout are not defined, since the symbols lost in it are not reported at the ports.
+
 The last lines of the new run::
 
     seed 4: integrator 433, never locked: reset 0
