@@ -13,7 +13,7 @@ if __package__ in (None, ""):
     sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
 from model.analysis import interpolant_times
-from model.channel import CONTROL_RESET, Control, TrackChannel
+from model.channel import CONTROL_RESET, NOMINAL_RESET, Control, TrackChannel
 from model.engine import BUFFER_WORDS, WORD_SAMPLES, BufferWriter, retime
 from model.readback import make_track
 
@@ -37,6 +37,29 @@ OVERLOAD_MIN_GAIN = 270
 PRIOR_MAGNITUDES = (4, 24)
 PRIOR_WRONG_SIGN = 0.1
 
+# partition registers that the dropout cases read and write
+CONTROL = 0x0
+GAIN = 0x1
+NOMINAL = 0x2
+INTEG = 0x3
+PHASE = 0x4
+
+# CONTROL bit 2
+TRACK_OFF = 0x4
+
+# lock at the end of a dropout case: the last LOCK_SYMBOLS decisions of each track against the recorded bits at the
+# best of 2 * LOCK_WINDOW + 1 alignments, and the integrator against the advance that the tape speed needs
+LOCK_SYMBOLS = 512
+LOCK_WINDOW = 6
+LOCK_MISMATCHES = 16
+LOCK_INTEG_TOLERANCE = 200
+DROPOUT_START = 2000
+DROPOUT_TAIL = 1400
+STOP_NOMINAL_STEP = -128
+
+# A write's response leaves the ring node well after the write has acted, which takes two edges at the partition.
+WRITE_SETTLE = 8
+
 REPOSITORY = pathlib.Path(__file__).resolve().parent.parent
 CASES = REPOSITORY / "tests" / "cases"
 
@@ -48,6 +71,16 @@ class PassSpec:
     priors: bool
     count: str
     margin: int = 32
+
+
+@dataclass
+class RegisterOp:
+    first: int
+    last: int
+    kind: str
+    track: int = 0
+    address: int = 0
+    value: int = 0
 
 
 @dataclass
@@ -68,6 +101,8 @@ class CaseSpec:
     tracks: list
     passes: list
     noise: float = NOISE
+    ops: list = field(default_factory=list)
+    lock: bool = False
 
 
 @dataclass
@@ -238,6 +273,75 @@ def overload_case():
     )
 
 
+def dropouts_case(name, speed, seed, episode):
+    tracks = [TrackSpec(seed=seed + 10 * t) for t in range(TRACKS)]
+    long_gaps = [[] for _ in range(TRACKS)]
+    ops = []
+    line = DROPOUT_START + 600
+
+    # Each track in turn stops for long enough that its datapath gate closes, and the bench reads and writes its
+    # registers while it is closed. The NOMINAL written there reaches the advance only at the first edge that the
+    # gate passes, so the phase after the stop tells whether the gate was closed.
+    if episode == "stop":
+        for t in range(TRACKS):
+            long_gaps[t].append((line, 1100))
+            ops += [RegisterOp(line + 80, line + 250, "read", t, PHASE),
+                    RegisterOp(line + 250, line + 420, "write", t, GAIN, 290 + 10 * t),
+                    RegisterOp(line + 420, line + 590, "read", t, GAIN),
+                    RegisterOp(line + 590, line + 760, "write", t, NOMINAL, NOMINAL_RESET + STOP_NOMINAL_STEP),
+                    RegisterOp(line + 760, line + 930, "read", t, NOMINAL),
+                    RegisterOp(line + 930, line + 1090, "read", t, PHASE)]
+            line += 1200
+
+        # all tracks stopped, NOMINAL restored and a drst_n pulse, samples again at its release
+        for t in range(TRACKS):
+            long_gaps[t].append((line, 1000))
+            ops.append(RegisterOp(line + 80 + 170 * t, line + 250 + 170 * t, "write", t, NOMINAL, NOMINAL_RESET))
+        ops.append(RegisterOp(line + 800, line + 999, "drst"))
+        line += 1200
+
+    # Each track in turn is switched off in a gap, is offered samples that it must ignore, and is switched on
+    # again in the next gap.
+    if episode == "off":
+        for t in range(TRACKS):
+            long_gaps[t] += [(line, 300), (line + 900, 300)]
+            ops += [RegisterOp(line + 20, line + 290, "write", t, CONTROL, CONTROL_RESET | TRACK_OFF),
+                    RegisterOp(line + 300, line + 480, "read", t, CONTROL),
+                    RegisterOp(line + 480, line + 680, "read", t, PHASE),
+                    RegisterOp(line + 680, line + 890, "read", t, INTEG),
+                    RegisterOp(line + 910, line + 1190, "write", t, CONTROL, CONTROL_RESET)]
+            line += 1300
+
+    # gaps either side of the gate's 64 cycles
+    for t in range(TRACKS):
+        long_gaps[t] += [(line + 150 * t, 63 + t), (line + 700 + 150 * t, 66 - t), (line + 1300 + 100 * t, 100)]
+    line += 1800
+
+    lines = line + DROPOUT_TAIL + FLUSH_LINES
+    rng = np.random.default_rng(seed)
+    for t, spec in enumerate(tracks):
+        spec.gaps = sorted(long_gaps[t] + short_gaps(rng, DROPOUT_START, line, 600, long_gaps[t]))
+
+    percent = (speed - 1) * 100
+    if episode == "stop":
+        middle = ("Each track in turn stops for 1100 lines, in which the bench reads PHASE, writes GAIN, reads it "
+                  f"back, writes NOMINAL {STOP_NOMINAL_STEP:+} from its reset value, reads it back and reads PHASE "
+                  "again. All tracks then stop for 1000 lines, in which NOMINAL is restored and drst_n pulses, and "
+                  "samples resume at the pulse's end.")
+    else:
+        middle = ("Each track in turn is switched off with CONTROL bit 2 in a 300-line gap, offered 600 lines of "
+                  "samples that it must ignore while the bench reads CONTROL, PHASE and INTEG, and switched on "
+                  "again in a second 300-line gap.")
+    return CaseSpec(
+        name=name,
+        summary=(f"Tape speed {percent:+.1f}% on all four tracks, with valid gaps of 5 to 60 cycles every 300 to 900 "
+                 f"lines from line {DROPOUT_START} to line {line}. {middle} Every track also has gaps of 63 to 66 "
+                 f"and of 100 lines, and runs without gaps for the last {DROPOUT_TAIL} lines, after which the bench "
+                 f"checks that it is locked."),
+        lines=lines, speed=speed, tracks=tracks, passes=[], ops=ops, lock=True,
+    )
+
+
 def case_specs():
     return [
         workload(),
@@ -246,6 +350,8 @@ def case_specs():
         retime_case(),
         segments_case(),
         overload_case(),
+        dropouts_case("dropouts_slow", 0.995, 8000, "stop"),
+        dropouts_case("dropouts_fast", 1.005, 8100, "off"),
     ]
 
 
@@ -294,6 +400,41 @@ def check_gap(valid, spec, end, track):
                          f"can have ended (line {end})")
 
 
+def check_ops(spec, signals):
+    """Register accesses run one at a time, in order, and a drst_n pulse falls where no track has samples."""
+    for before, after in zip(spec.ops, spec.ops[1:]):
+        if after.first < before.last:
+            raise ValueError(f"{spec.name}: register windows overlap at line {after.first}")
+    for op in spec.ops:
+        if op.kind == "drst" and any(signal.valid[op.first - 40:op.last].any() for signal in signals):
+            raise ValueError(f"{spec.name}: samples within the drst_n pulse at line {op.first}")
+
+
+def run_track(spec, number, signal, track, late):
+    """The live channel of one track, with the case's writes at the start or the end of their windows.
+    A read's value must hold over its whole window, because the access may fall anywhere in it."""
+    channel = TrackChannel(control=Control.from_word(track.control), record=True)
+    burst_lines = {first for first, _ in track.bursts}
+    ops = [(index, op) for index, op in enumerate(spec.ops) if op.track == number and op.kind in ("read", "write")]
+    writes = {(op.last - WRITE_SETTLE if late else op.first): op for _, op in ops if op.kind == "write"}
+    reads = {}
+    track_taps = []
+    for line, (sample, valid) in enumerate(zip(signal.data, signal.valid)):
+        if line in burst_lines and channel.datapath.gain < OVERLOAD_MIN_GAIN:
+            raise ValueError(f"{spec.name}: gain {channel.datapath.gain} of track {number} at its burst "
+                             f"(line {line}) is too low for the gain stage to saturate")
+        if line in writes:
+            channel.write(writes[line].address, writes[line].value)
+        track_taps.append(channel.step(int(sample), int(valid), line)[1])
+        for index, op in ops:
+            if op.kind == "read" and op.first <= line < op.last:
+                value = channel.register(op.address)
+                if reads.setdefault(index, value) != value:
+                    raise ValueError(f"{spec.name}: register {op.address} of track {number} changes within its "
+                                     f"read window at line {line}")
+    return channel, track_taps, reads
+
+
 def run_case(spec):
     signals = [make_track(track.seed, spec.lines, speed=spec.speed, amplitude=AMPLITUDE, noise=spec.noise,
                           steps=track.steps, gaps=track.gaps) for track in spec.tracks]
@@ -303,16 +444,16 @@ def run_case(spec):
             burst = signal.data[first:first + length] * OVERLOAD_GAIN
             signal.data[first:first + length] = np.clip(burst, -128, 127)
 
+    check_ops(spec, signals)
     channels, taps = [], []
     for number, (signal, track) in enumerate(zip(signals, spec.tracks)):
-        channel = TrackChannel(control=Control.from_word(track.control), record=True)
-        burst_lines = {first for first, _ in track.bursts}
-        track_taps = []
-        for line, (sample, valid) in enumerate(zip(signal.data, signal.valid)):
-            if line in burst_lines and channel.datapath.gain < OVERLOAD_MIN_GAIN:
-                raise ValueError(f"{spec.name}: gain {channel.datapath.gain} of track {number} at its burst "
-                                 f"(line {line}) is too low for the gain stage to saturate")
-            track_taps.append(channel.step(int(sample), int(valid), line)[1])
+        channel, track_taps, reads = run_track(spec, number, signal, track, late=False)
+        if any(op.kind == "write" and op.track == number for op in spec.ops):
+            late_channel, late_taps, late_reads = run_track(spec, number, signal, track, late=True)
+            if late_taps != track_taps or late_reads != reads or late_channel.soft != channel.soft:
+                raise ValueError(f"{spec.name}: track {number} depends on where its writes land in their windows")
+        for index, value in reads.items():
+            spec.ops[index].value = value
         taps.append(track_taps)
         channels.append(channel)
 
@@ -366,6 +507,41 @@ def run_case(spec):
     return signals, channels, outcomes
 
 
+# lock at the end of a case
+
+@dataclass
+class LockFigures:
+    truth: list
+    integ: int
+    mismatches: int
+    offset: int
+    final_integ: int
+
+
+def lock_figures(signal, channel):
+    """The recorded bits around the last LOCK_SYMBOLS symbols of a track, the integrator that its tape speed
+    needs, and how the model's own decisions and integrator compare with them."""
+    last = int(np.nonzero(signal.valid)[0][-1])
+    centre = int(np.floor(signal.times[last])) - 2
+    first = centre - LOCK_SYMBOLS + 1 - LOCK_WINDOW
+    truth = [int(bit) for bit in signal.bits[first:first + LOCK_SYMBOLS + 2 * LOCK_WINDOW]]
+    integ = int(np.rint(65536 * (signal.times[last] - signal.times[last - 1]) - NOMINAL_RESET))
+
+    decided = np.array([1 - (output.value >> 5) for output in channel.soft[-LOCK_SYMBOLS:]])
+    counts = [int((np.array(truth[offset:offset + LOCK_SYMBOLS]) != decided).sum())
+              for offset in range(2 * LOCK_WINDOW + 1)]
+    best = int(np.argmin(counts))
+    return LockFigures(truth, integ, counts[best], best - LOCK_WINDOW, channel.datapath.integ)
+
+
+def check_lock(spec, signals, channels):
+    for track, (signal, channel) in enumerate(zip(signals, channels)):
+        lock = lock_figures(signal, channel)
+        if lock.mismatches > LOCK_MISMATCHES or abs(lock.final_integ - lock.integ) > LOCK_INTEG_TOLERANCE:
+            raise ValueError(f"{spec.name}: the model's track {track} ends unlocked ({lock.mismatches} of "
+                             f"{LOCK_SYMBOLS} decisions wrong, integrator {lock.final_integ}, needed {lock.integ})")
+
+
 # files
 
 def write_lines(path, values, digits):
@@ -407,6 +583,20 @@ def write_case(spec, signals, channels, outcomes, root):
         write_lines(folder / f"rt{number}.hex", outcome.outputs, 2)
     write_lines(folder / "passes.hex", table, 8)
 
+    if spec.ops:
+        kinds = {"read": 0, "write": 1, "drst": 2}
+        words = []
+        for op in spec.ops:
+            words += [kinds[op.kind] << 12 | op.track << 8 | op.address, op.value, op.first, op.last]
+        write_lines(folder / "ops.hex", words, 8)
+    if spec.lock:
+        table = []
+        for track, (signal, channel) in enumerate(zip(signals, channels)):
+            lock = lock_figures(signal, channel)
+            table += [LOCK_SYMBOLS, LOCK_WINDOW, LOCK_MISMATCHES, lock.integ & 0xFFFF, LOCK_INTEG_TOLERANCE]
+            write_lines(folder / f"truth{track}.hex", lock.truth, 1)
+        write_lines(folder / "lock.hex", table, 4)
+
     (folder / "README.txt").write_text("generated by model/generate_cases.py, do not edit\n")
     (folder / "case.txt").write_text(describe(spec, signals, channels, outcomes))
 
@@ -439,6 +629,26 @@ def describe(spec, signals, channels, outcomes):
                     f"{segment.words} words ({len(segment.samples)} samples, last word "
                     f"{segment.last_word_samples} real) from sample {segment.start}, symbol {segment.symbol}, "
                     f"{outcome.symbols} symbols, short {'yes' if outcome.short else 'no'}")
+    if spec.ops:
+        text.append("")
+        text.append("ops.hex lists register accesses and a drst_n pulse, each to start at or after its first line "
+                    "and to end by its last. A read's value holds over its whole window.")
+        for op in spec.ops:
+            if op.kind == "drst":
+                text.append(f"lines {op.first} to {op.last}: drst_n asserted")
+            else:
+                text.append(f"lines {op.first} to {op.last}: {op.kind} track {op.track} register {op.address} "
+                            f"value {op.value:04x}")
+    if spec.lock:
+        text.append("")
+        text.append(f"lock.hex and truth*.hex: the last {LOCK_SYMBOLS} soft outputs of each track must match the "
+                    f"recorded bits at one of {2 * LOCK_WINDOW + 1} alignments with at most {LOCK_MISMATCHES} "
+                    f"wrong, and INTEG must lie within {LOCK_INTEG_TOLERANCE} of the value that the tape speed "
+                    f"needs.")
+        for track, (signal, channel) in enumerate(zip(signals, channels)):
+            lock = lock_figures(signal, channel)
+            text.append(f"track {track}: INTEG {lock.final_integ}, needed {lock.integ}; {lock.mismatches} of "
+                        f"{LOCK_SYMBOLS} decisions wrong at alignment {lock.offset:+}")
     return "\n".join(text) + "\n"
 
 
@@ -453,6 +663,8 @@ def main(argv=None):
             continue
         begin = time.time()
         signals, channels, outcomes = run_case(spec)
+        if spec.lock:
+            check_lock(spec, signals, channels)
         write_case(spec, signals, channels, outcomes, args.out)
         passes = "; ".join(f"track {o.spec.track} N {o.count} symbols {o.symbols}" for o in outcomes)
         print(f"{spec.name}: {spec.lines} lines, {passes} ({time.time() - begin:.1f} s)")

@@ -39,7 +39,8 @@ module yachats_tr_tb;
   localparam int PartInteg = 3;
   localparam int PartPhase = 4;
   localparam int PartSymbols = 5;
-  localparam logic [15:0] ControlReset = 16'h9A43;
+  localparam logic [15:0] ControlReset = 16'h9D43;
+  localparam logic [15:0] RtLoopReset = 16'h00D4;
 
   // RT_STATUS bits
   localparam int StatusRunning = 0;
@@ -178,6 +179,18 @@ module yachats_tr_tb;
   logic [19:0] control_mem [4];
   logic [19:0] final_mem [16];
   int first_sample_line [4];
+
+  // register accesses at set lines, and the lock figures at the end of a case
+  localparam int MaxOps = 64;
+  localparam int MaxTruth = 1024;
+  localparam int OpRead = 0;
+  localparam int OpWrite = 1;
+  localparam int OpDrst = 2;
+  int op_count = 0;
+  logic [35:0] ops_mem [4 * MaxOps];
+  logic [19:0] lock_mem [20];
+  logic [4:0] truth_mem [4 * MaxTruth];
+  logic [5:0] soft_taken [4 * MaxLines];
 
   // passes, in request order
   int pass_line [MaxPasses];
@@ -536,6 +549,7 @@ module yachats_tr_tb;
       soft_fail(track, $sformatf("output %0d (sample line %0d) has latency %0d in pair position %0d, earlier %0d",
                                  soft_next[track], entry[31:8], latency, position, latency_ref[position]));
     if (latency > latency_max) latency_max = latency;
+    soft_taken[track * MaxLines + soft_next[track]] = data;
     if (int'(entry[31:8]) >= window_first[track] && int'(entry[31:8]) < window_end[track]) window_count[track]++;
     soft_next[track]++;
   endfunction
@@ -1292,7 +1306,7 @@ module yachats_tr_tb;
   task automatic partition_checks();
     // every CONTROL bit both ways
     for (int t = 0; t < 4; t++) begin
-      list_add(part_reg(t, PartControl), 1, 16'h5A51, 16'h5A51, $sformatf("CONTROL of track %0d", t));
+      list_add(part_reg(t, PartControl), 1, 16'h5A55, 16'h5A55, $sformatf("CONTROL of track %0d", t));
       list_add(part_reg(t, PartControl), 1, 16'hA5A2, 16'hA5A2, $sformatf("CONTROL of track %0d", t));
       list_add(part_reg(t, PartControl), 1, ControlReset, ControlReset, $sformatf("CONTROL of track %0d", t));
     end
@@ -1309,6 +1323,10 @@ module yachats_tr_tb;
     wait_passes();
     finish_session();
     final_status_check();
+
+    // both tape-speed extremes with frequent dropouts, stops and TRACK_OFF
+    run_dropouts("dropouts_slow");
+    run_dropouts("dropouts_fast");
   endtask
 
   // full buffers on every track, segments from checkpoints 1, 2, 7 and 0, the passes queued behind each other
@@ -1324,6 +1342,138 @@ module yachats_tr_tb;
     wait_passes();
     finish_session();
     partial_word_passes(test == "speed_slow" ? 3 : 1);
+  endtask
+
+  // A fresh session with frequent dropouts and register accesses in long gaps. Samples of no case run up to the
+  // cycle before srst_n falls, so that it catches interpolants in flight, and no sample comes until the case's
+  // first, in the first cycle after the release. The datapath clock gates then pass no edge during the reset.
+  task automatic run_dropouts(string name);
+    soft_ignore = 1;
+    drive_on = 0;
+    junk_samples = 1;
+    wait_cycles(200);
+    junk_samples = 0;
+    @(negedge sclk);
+    assert_srst();
+    wait_cycles(20);
+    soft_ignore = 0;
+    load_case(name);
+    load_ops();
+    load_lock();
+    release_srst(1);
+    junk_samples = 0;
+    while (!drive_on) @(negedge sclk);
+    write_controls();
+    run_ops();
+    finish_session();
+    check_lock();
+    final_status_check();
+  endtask
+
+  task automatic load_ops();
+    foreach (ops_mem[i]) ops_mem[i] = 36'h8_0000_0000;
+    $readmemh(case_file("ops.hex"), ops_mem);
+    op_count = 0;
+    while (op_count < 4 * MaxOps && !ops_mem[op_count][35]) op_count++;
+    if (op_count == 0 || op_count % 4 != 0) fail({"ops.hex does not hold whole accesses: ", case_file("ops.hex")});
+    op_count = op_count / 4;
+  endtask
+
+  task automatic load_lock();
+    foreach (lock_mem[i]) lock_mem[i] = 20'h8_0000;
+    $readmemh(case_file("lock.hex"), lock_mem);
+    foreach (lock_mem[i]) if (lock_mem[i][19]) fail({"lock.hex incomplete: ", case_file("lock.hex")});
+    for (int t = 0; t < 4; t++) begin
+      for (int i = 0; i < MaxTruth; i++) truth_mem[t * MaxTruth + i] = 5'h10;
+      $readmemh(case_file($sformatf("truth%0d.hex", t)), truth_mem, t * MaxTruth);
+      if (int'(lock_mem[5 * t]) + 2 * int'(lock_mem[5 * t + 1]) > MaxTruth ||
+          truth_mem[t * MaxTruth + int'(lock_mem[5 * t]) + 2 * int'(lock_mem[5 * t + 1]) - 1][4])
+        fail($sformatf("truth%0d.hex is shorter than lock.hex needs", t));
+    end
+  endtask
+
+  // Each access starts at or after its first line and must end by its last, because the case's values hold only
+  // in that window. Reads are compared with the model's value there.
+  task automatic run_ops();
+    int kind;
+    int track;
+    int first;
+    int last;
+    logic [3:0] address;
+    logic [15:0] value;
+    string what;
+    for (int i = 0; i < op_count; i++) begin
+      kind = int'(ops_mem[4 * i][15:12]);
+      track = int'(ops_mem[4 * i][9:8]);
+      address = ops_mem[4 * i][3:0];
+      value = ops_mem[4 * i + 1][15:0];
+      first = int'(ops_mem[4 * i + 2][31:0]);
+      last = int'(ops_mem[4 * i + 3][31:0]);
+      wait_until(session_base + first);
+      what = $sformatf("access %0d (line %0d) to local register %0d of track %0d", i, first, address, track);
+      case (kind)
+        OpRead: reg_expect(part_reg(track, int'(address)), value, what);
+        OpWrite: reg_write(part_reg(track, int'(address)), value);
+        OpDrst: begin
+          #1.7;
+          assert_drst();
+          wait_until(session_base + last);
+          #1.3;
+          release_drst();
+          note($sformatf("drst_n pulsed from line %0d to line %0d with every track stopped", first, last));
+        end
+        default: fail($sformatf("ops.hex: access %0d has kind %0d", i, kind));
+      endcase
+      if (cycle - session_base > last) fail($sformatf("%s ended in line %0d, after its last line %0d", what,
+                                                     cycle - session_base, last));
+    end
+  endtask
+
+  // Locked at the end: the design's last decisions match the recorded bits at one of the allowed alignments, and
+  // INTEG, read over the ring, lies near the value that the tape speed needs.
+  task automatic check_lock();
+    int symbols;
+    int window;
+    int limit;
+    int tolerance;
+    int best;
+    int best_offset;
+    int wrong;
+    int first;
+    logic signed [15:0] needed;
+    logic signed [15:0] integ;
+    for (int t = 0; t < 4; t++) begin
+      symbols = int'(lock_mem[5 * t]);
+      window = int'(lock_mem[5 * t + 1]);
+      limit = int'(lock_mem[5 * t + 2]);
+      needed = lock_mem[5 * t + 3][15:0];
+      tolerance = int'(lock_mem[5 * t + 4]);
+      if (soft_next[t] < symbols) begin
+        fail($sformatf("track %0d gave %0d soft outputs, fewer than the %0d judged for lock", t, soft_next[t],
+                       symbols));
+        continue;
+      end
+      first = soft_next[t] - symbols;
+      best = symbols + 1;
+      best_offset = 0;
+      for (int offset = 0; offset <= 2 * window; offset++) begin
+        wrong = 0;
+        for (int i = 0; i < symbols; i++)
+          if (!soft_taken[t * MaxLines + first + i][5] != truth_mem[t * MaxTruth + offset + i][0]) wrong++;
+        if (wrong < best) begin
+          best = wrong;
+          best_offset = offset - window;
+        end
+      end
+      reg_read(part_reg(t, PartInteg), integ);
+      if (best > limit)
+        fail($sformatf("track %0d not locked at the end: %0d of its last %0d decisions differ from the recorded bits",
+                       t, best, symbols));
+      if (integ > needed + tolerance || integ < needed - tolerance)
+        fail($sformatf("track %0d ends with INTEG %0d, the tape speed needs %0d", t, integ, needed));
+      note($sformatf("track %0d lock: %0d of %0d decisions wrong at alignment %0d, INTEG %0d (needs %0d)", t, best,
+                     symbols, best_offset, integ, needed));
+    end
   endtask
 
   // After the case, each track that no pass used gets samples of the bench's own that stop part-way through a
@@ -1588,7 +1738,7 @@ module yachats_tr_tb;
     // configuration kept
     reg_expect(RegRtNominal, 16'hFC00, "RT_NOMINAL after rrst_n");
     reg_expect(RegRtLoop, 16'h0065, "RT_LOOP after rrst_n");
-    for (int t = 0; t < 4; t++) reg_expect(part_reg(t, PartControl), 16'h9A43, "CONTROL after rrst_n");
+    for (int t = 0; t < 4; t++) reg_expect(part_reg(t, PartControl), ControlReset, "CONTROL after rrst_n");
   endtask
 
   // requests that must be refused leave the running pass and the queue alone
@@ -1798,7 +1948,7 @@ module yachats_tr_tb;
                                   8'h46, 8'h4F, 8'h76, 8'h80, 8'hFF};
     string track_names [6] = '{"TRACK_STATE", "SEG_WORDS", "SEG_START", "SEG_END", "SEG_SYMBOL", "TRACK_WORDS"};
     string part_names [6] = '{"CONTROL", "GAIN", "NOMINAL", "INTEG", "PHASE", "SYMBOLS"};
-    logic [15:0] part_reset [6] = '{16'h9A43, 16'd256, 16'd64888, 16'h0000, 16'h0000, 16'h0000};
+    logic [15:0] part_reset [6] = '{ControlReset, 16'd256, 16'd64888, 16'h0000, 16'h0000, 16'h0000};
 
     // reset values
     list_add(RegId, 0, 0, 16'h5954, "ID");
@@ -1807,7 +1957,7 @@ module yachats_tr_tb;
     list_add(RegRtCommand, 0, 0, 16'h0000, "RT_COMMAND");
     list_add(RegRtStallLimit, 0, 0, 16'd1024, "RT_STALL_LIMIT");
     list_add(RegRtStatus, 0, 0, 16'h0000, "RT_STATUS");
-    list_add(RegRtLoop, 0, 0, 16'h00A4, "RT_LOOP");
+    list_add(RegRtLoop, 0, 0, RtLoopReset, "RT_LOOP");
     list_add(RegRtNominal, 0, 0, 16'd64888, "RT_NOMINAL");
     list_add(RegRtOutputs, 0, 0, 16'h0000, "RT_OUTPUTS");
     for (int t = 0; t < 4; t++) begin
@@ -1829,7 +1979,7 @@ module yachats_tr_tb;
     list_add(RegRtNominal, 1, 16'h0000, 16'h0000, "RT_NOMINAL");
     list_add(RegRtNominal, 1, 16'hA5A5, 16'hA5A5, "RT_NOMINAL");
     for (int t = 0; t < 4; t++) begin
-      list_add(part_reg(t, PartControl), 1, 16'hFFFF, 16'hFFF3, $sformatf("CONTROL of track %0d", t));
+      list_add(part_reg(t, PartControl), 1, 16'hFFFF, 16'hFFF7, $sformatf("CONTROL of track %0d", t));
       list_add(part_reg(t, PartControl), 1, 16'h0000, 16'h0000, $sformatf("CONTROL of track %0d", t));
       list_add(part_reg(t, PartGain), 1, 16'hFFFF, 16'h03FF, $sformatf("GAIN of track %0d", t));
       list_add(part_reg(t, PartGain), 1, 16'd300, 16'd300, $sformatf("GAIN of track %0d", t));
@@ -1867,7 +2017,7 @@ module yachats_tr_tb;
     // restore
     list_add(RegRtCount, 1, 16'h0000, 16'h0000, "RT_COUNT");
     list_add(RegRtStallLimit, 1, 16'd1024, 16'd1024, "RT_STALL_LIMIT");
-    list_add(RegRtLoop, 1, 16'h00A4, 16'h00A4, "RT_LOOP");
+    list_add(RegRtLoop, 1, RtLoopReset, RtLoopReset, "RT_LOOP");
     list_add(RegRtNominal, 1, 16'd64888, 16'd64888, "RT_NOMINAL");
     for (int t = 0; t < 4; t++) begin
       for (int offset = PartControl; offset <= PartNominal; offset++)
