@@ -147,3 +147,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 
      - 
      - 
+   * - 013-bench-mutants
+     - 9de0b2d
+     - both
+     - bench, coverage and mutants on RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
