@@ -186,10 +186,10 @@ reason = "scan inputs: scan_en is held low in func mode, so no register takes th
 
 [[crossing]]
 scheme = "other"
-from = ["u_ring.ring_out_data"]
+from = ["u_ring.ring_out_*"]
 to = ["scan_out"]
 modes = ["func"]
-reason = "the end of a scan chain: scan_out carries no functional data in func mode, and in shift mode every tree carries tclk"
+reason = "the end of a scan chain, on whichever ring output register the stitch by location puts last: scan_out carries no functional data in func mode, and in shift mode every tree carries tclk"
 
 # lockup latches where a scan chain passes between clock trees
 [[allow]]
