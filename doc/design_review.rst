@@ -134,3 +134,105 @@ R1 to R4, listed after the first review's findings.
      - Partition constraints (``constraints/track_channel/func.sdc``); run 006 (partition hold at every corner with
        that minimum delay; run 009 again) and ``check-flat-timing``, whose hold passes at every corner on run 009's
        layouts.
+
+Review of the loop and clock-gate change
+----------------------------------------
+
+The change of the timing loop (rounding to nearest, KI 13, a phase accumulator that runs through dropouts) and the
+live channel's datapath clock gate was reviewed from the requirements and the changed plan alone, before the RTL was
+accepted. The findings C1 to C14 follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Finding
+     - Disposition
+     - Test or run
+   * - C1
+     - must fix
+     - With the gate closed through reset, registers that clear on a clock edge would stay stale or unknown.
+     - Every gated register has an asynchronous reset, so the gate takes no part in reset. The soft-output register,
+       which resets on an edge, stays on the free clock.
+     - Bench runs ``reset_sclk`` and ``dropouts_slow`` (samples stop before ``srst_n`` falls and resume in the first
+       cycle after it; ``drst_n`` with samples in the first cycle after release); the mutant that removes
+       ``product_valid_q``'s reset is caught (run 013); ``check-reset`` on RTL and netlists.
+   * - C2
+     - must fix
+     - The chosen loop misses its own acceptance by one or two events in a thousand.
+     - Not fixed. KI 12 against 13, KP 3 and 5, wider integrators, a hold of the integrator after a dropout and a
+       lock-gated integrator were tried in the model and did no better. Listed in ``signoff/pending`` with its figures.
+     - ``model/loop_check.py`` (run 010): 2 of 948 events missed at 16 seeds, 5 of 3,807 at 64 seeds, no wrong-sign
+       end in either.
+   * - C3
+     - must fix
+     - The lock rule takes phase error to the nearest symbol, so it cannot see a cycle slip.
+     - The loop check counts slips in lock between neighbouring interpolants. Slips across a dropout are not defined
+       while lost symbols are not reported (C4).
+     - ``model/loop_check.py``: no slip with the new loop, one with the first design's settings (run 010).
+   * - C4
+     - should clarify
+     - Symbols lost in a dropout are neither output nor counted, so the decoder cannot tell how many were lost.
+     - Unchanged from the first design, which also emitted nothing for a dropout. An erasure output would change the
+       interface to the decoder and is left open.
+     - None. Open.
+   * - C5
+     - must fix
+     - The engine reads the buffer without the dropouts, so its accumulator still sees a phase jump at each one.
+     - Not fixed. The buffer has no spare bit to mark a dropout, and a pass rests on the checkpoint loop state as
+       before. Open.
+     - Bench runs ``retime``, ``speed_fast`` and ``speed_slow`` compare the engine with the model as it stands.
+   * - C6
+     - should fix
+     - The first interpolants after a dropout use window samples from before it, and their timing errors disturb the
+       carried phase.
+     - Not changed. The loop check's figures after each dropout include the effect (slowest relock 289 symbols).
+     - ``model/loop_check.py`` (run 010).
+   * - C7
+     - should clarify
+     - The 64-cycle rule is untested at its edge, and beyond it the phase is lost.
+     - Gaps of 63, 64, 65, 66 and 100 cycles added around the edge. Beyond 64 cycles the track counts as stopped and
+       re-acquires, as the plan states.
+     - Bench cases ``dropouts_slow`` and ``dropouts_fast`` (run 013); ``check-gate`` compares every gated edge with
+       the plan's rule in all bench runs.
+   * - C8
+     - should clarify
+     - The integrator settles at -310 and +410 rather than the +/-324 that the speed needs, which leaves about 100 LSB
+       below its limit at +0.5%.
+     - Recorded in the plan. A wider integrator changed nothing in the loop check.
+     - ``model/loop_check.py --integ-limit 767`` (run 010).
+   * - C9
+     - note
+     - Halves round upward, which is not symmetric.
+     - Accepted: the remaining bias is 1/32 LSB an update against the half LSB of the first design.
+     - ``tests/model`` (rounding against the RTL's carry form).
+   * - C10
+     - must fix
+     - The gate's enable comes straight from ``smp_valid`` and must meet the latch gate's setup and hold.
+     - The path is timed as a clock-gating check at every corner.
+     - Sign-off ``slack`` on the partition: ``u_datapath_gate`` enable from ``smp_valid``, setup +0.718 ns at slow
+       and hold +0.300 ns at fast (run 014).
+   * - C11
+     - should clarify
+     - Data crosses between the gated and free trees, which may cost skew and hold.
+     - Both branches are built as one tree from ``clk``.
+     - Sign-off ``clocks`` (skew within 0.5 ns) and hold at every corner in both modes; ``check-scan`` shifts every
+       chain on the routed netlists (run 014).
+   * - C12
+     - should clarify
+     - The rule for a ``GAIN`` write with the gate closed is incomplete.
+     - The plan now states that such a write opens the gate for one edge and the accumulator reloads its own value.
+     - Bench case ``dropouts_slow`` (``GAIN`` and ``NOMINAL`` written and read back with the gate closed).
+   * - C13
+     - should clarify
+     - KI 13 slows the loop's answer to a speed change, and the acceptance has static speeds only.
+     - The loop's delay from interpolant to phase correction is measured again on the new RTL and netlists against
+       the 18-cycle limit. A speed ramp is not in the acceptance.
+     - Hold report, latencies measured in simulation (run 014); speed ramps not run.
+   * - C14
+     - note
+     - No register shows the gate state or lost symbols.
+     - Not added. The gate is checked by ``check-gate`` in simulation.
+     - ``check-gate``.
