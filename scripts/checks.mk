@@ -61,10 +61,10 @@ $(CHECK_DIR)/yachats_tr/layout.txt: | $(CHECK_DIR)/track_channel/layout.txt
 .PHONY: check-force check-reset check-scan check-flat-timing check-layout checks
 check-force:
 
-# all four, one after another, each reported even when an earlier one fails
+# all five, one after another, each reported even when an earlier one fails
 checks:
 	@status=0; \
-	for check in check-reset check-scan check-flat-timing check-layout; do \
+	for check in check-reset check-gate check-scan check-flat-timing check-layout; do \
 	    $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) $$check || status=1; \
 	done; \
 	exit $$status
@@ -87,6 +87,44 @@ check-reset:
 	fi; \
 	grep -hE ' is [01xz]+$$|rror' $(CHECK_DIR)/reset/*.log | head -20; \
 	if [ $$status -eq 0 ]; then echo "check-reset PASS"; else echo "check-reset FAIL"; exit 1; fi
+
+# The datapath clock gate of every partition, judged edge by edge in every bench run against a
+# model of the gate from the partition's ports (scripts/gate_check.sv, bound into track_channel).
+# GATE_RTL names another RTL folder, to run the check on a changed copy.
+GATE_DIR = build/gate
+GATE_RTL ?= rtl
+GATE_TIME_LIMIT = 300
+gate_bench = $(shell python3 -c 'import json, sys; value = json.load(open(sys.argv[1]))["bench"][sys.argv[2]]; \
+    print(value if isinstance(value, str) else " ".join(value))' $(yachats_tr_DESIGN) $(1))
+GATE_BENCH = $(call gate_bench,files)
+GATE_RUNS = $(patsubst +test=%,%,$(call gate_bench,plusargs))
+GATE_TOP = $(call gate_bench,top)
+GATE_FILES = $(patsubst rtl/%,$(GATE_RTL)/%,$(yachats_tr_RTL))
+
+# A run passes when the bench passes and each partition's GATE line judged and held edges and
+# found no error.
+gate_verdict = awk -v run=$(1) ' \
+    /^BENCH PASS$$/ { pass = 1 } \
+    /^BENCH FAIL/ { fail = 1 } \
+    /^GATE / { gates++; judged = judged " " $$3; held = held " " $$6; errors = errors " " $$8; \
+        if ($$4 != "edges" || $$7 != "held," || $$9 != "errors" || $$3 == 0 || $$6 == 0 || $$8 != 0) bad = 1 } \
+    END { ok = pass && !fail && gates == 4 && !bad; \
+        printf "%-13s %s, judged%s, held%s, errors%s\n", run, ok ? "pass" : "FAIL", judged, held, errors; \
+        exit !ok }' $(2)
+
+.PHONY: check-gate
+check-gate:
+	@mkdir -p $(GATE_DIR); status=0; \
+	test -n "$(GATE_RUNS)" -a -n "$(GATE_BENCH)" -a -n "$(GATE_TOP)" \
+	    || { echo "no bench runs in $(yachats_tr_DESIGN)"; echo "check-gate FAIL"; exit 1; }; \
+	echo "RTL $(GATE_RTL), per partition:"; \
+	for run in $(GATE_RUNS); do \
+	    log=$(GATE_DIR)/$$run.log; \
+	    timeout $(GATE_TIME_LIMIT) $(call check_simulate,$(GATE_TOP),FUNCTIONAL,,$(CHECK_MODELS) $(GATE_FILES) \
+	        $(GATE_BENCH) scripts/gate_check.sv) +test=$$run > $$log 2>&1 || { echo "$$run: exit $$?"; status=1; }; \
+	    $(call gate_verdict,$$run,$$log) || { grep -v '^GATE' $$log | grep -m 3 -iE 'error|BENCH FAIL'; status=1; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "check-gate PASS"; else echo "check-gate FAIL"; exit 1; fi
 
 # Chains traced in each level's saved stage, then shifted at tclk: the partition's four alone, and
 # the top's sixteen through the partitions' netlists.
