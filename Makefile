@@ -24,6 +24,12 @@ help:
 	@echo "make signoff        both levels from RTL to GDS, a whole sign-off of each, and the project's own checks"
 	@echo "make checks         the project's own checks on the latest saved stage of each level"
 	@echo "make pictures       the routed pictures in doc/images"
+	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
+	@echo "make check-views    each level's Liberty against its netlist and SPEF, and the LEFs read back"
+	@echo "make hold-report    the figures of doc/hold.rst from the latest layouts and sign-off runs"
+	@echo "make power-table    power by SRAM, partition and top from the sign-off runs; make power-idle with idle tracks"
+	@echo "make correlation    the flow's slack against sign-off's, 20 worst paths a mode and corner"
+	@echo "make flow-parts     cells of the top's parts, each synthesized alone"
 	@echo "make flow-place-LEVEL, flow-views-track_channel, flow-check-LEVEL   physical stages"
 
 # reference model and cases
