@@ -1,32 +1,32 @@
 name,figure,value
 track_channel,bench_latency_cycles,34
 track_channel,bench_rt_pass_cycles,6176
-track_channel,bench_soft_per_kcycle,989
-track_channel,cell_area_um2,248308
+track_channel,bench_soft_per_kcycle,990
+track_channel,cell_area_um2,250247
 track_channel,core_area_um2,388476
 track_channel,die_area_um2,399692
 track_channel,excepted_endpoints,0
 track_channel,exceptions,3
-track_channel,hold_slack_ns,0.098373
+track_channel,hold_slack_ns,0.126805
 track_channel,period_ns,7.142
-track_channel,power_mw,17.2316
-track_channel,setup_slack_ns,0.564347
-track_channel,synth_cells,14360
-track_channel,timed_endpoints,8609
-track_channel,wire_length_um,604573
+track_channel,power_mw,14.0202
+track_channel,setup_slack_ns,0.671587
+track_channel,synth_cells,14382
+track_channel,timed_endpoints,8651
+track_channel,wire_length_um,577102
 yachats_tr,bench_latency_cycles,34
 yachats_tr,bench_rt_pass_cycles,6176
-yachats_tr,bench_soft_per_kcycle,989
-yachats_tr,cell_area_um2,738522
+yachats_tr,bench_soft_per_kcycle,990
+yachats_tr,cell_area_um2,740166
 yachats_tr,core_area_um2,4.91909e+06
 yachats_tr,die_area_um2,5.14088e+06
-yachats_tr,excepted_endpoints,108
+yachats_tr,excepted_endpoints,112
 yachats_tr,exceptions,14
-yachats_tr,hold_slack_ns,0.09747
+yachats_tr,hold_slack_ns,0.105523
 yachats_tr,max_delays_ns,71.426
 yachats_tr,period_ns,7.142
-yachats_tr,power_mw,95.3158
-yachats_tr,setup_slack_ns,0.094428
-yachats_tr,synth_cells,27634
-yachats_tr,timed_endpoints,34250
-yachats_tr,wire_length_um,2.99589e+06
+yachats_tr,power_mw,79.1034
+yachats_tr,setup_slack_ns,0.093489
+yachats_tr,synth_cells,27872
+yachats_tr,timed_endpoints,34252
+yachats_tr,wire_length_um,3.01051e+06
