@@ -212,12 +212,16 @@ flow-outline: $(track_channel_WORK)/synth/netlist.v $(yachats_tr_WORK)/synth/net
 # setup read better than sign-off's at worst once the vias were extracted right (run 011). The hold
 # step works in the shift mode, where every tree runs on tclk and the crossings between them are
 # timed, which the clock tree's repair in the functional mode cannot see. Its margin is 0.05 ns.
+# Between the two, the skew step holds every sclk sink, SRAM clock pins included, within 0.7 ns of
+# the earliest at the slow corner by late arrival, 0.1 ns inside the 0.8 ns limit, since routing
+# left some branches later than the tree builder's estimate (run 014).
 eco_step = PLATFORM_DIR=$(PLATFORM_DIR) ODB=$($(1)_RESULTS)/5_2_route.odb \
     SLOW_LIBS="$($(1)_LIBS_slow)" FAST_LIBS="$($(1)_LIBS_fast)" SDC=constraints/$(1)/$(3).sdc RULES=$(EXTRACTION_RULES) \
-    ECO_KIND=$(2) ECO_CLOCK=sclk ECO_CELL=sg13g2_buf_4 ECO_MARGIN=$(4) ECO_REPAIR_ARGS="$(ECO_TOOL_ARGS)" \
+    ECO_KIND=$(2) ECO_CLOCK=sclk ECO_CELL=sg13g2_buf_4 ECO_MARGIN=$(4) ECO_REPAIR_ARGS="$(ECO_TOOL_ARGS)" ECO_MACROS=$(SRAM) \
     $(PNR_RUN) flow/scripts/route_eco.tcl > $($(1)_WORK)/reports/5_2_route_eco_$(2).log 2>&1 \
     && sed -n '/ECO/,$$p' $($(1)_WORK)/reports/5_2_route_eco_$(2).log | grep -v '^\['
-flow_eco = mkdir -p $($(1)_WORK)/reports && $(call eco_step,$(1),setup,func,0.05) && $(call eco_step,$(1),hold,shift,0.05)
+flow_eco = mkdir -p $($(1)_WORK)/reports && $(call eco_step,$(1),setup,func,0.05) && \
+    $(call eco_step,$(1),skew,func,0.7) && $(call eco_step,$(1),hold,shift,0.05)
 
 # DEF of a stage, for OpenROAD and sign-off, which can't read the flow's .odb
 flow_def = mkdir -p $($(1)_DEF) && ODB=$($(1)_RESULTS)/$(2).odb DEF=$($(1)_DEF)/$(2).def \

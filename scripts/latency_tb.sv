@@ -9,6 +9,7 @@ module latency_tb;
   localparam int ResetCycles = 8;
   localparam int MarkCycle = 300;
   localparam int MarkStep = 37;
+  localparam int MarkRetries = 4;
   localparam int WatchCycles = 160;
   localparam logic [7:0] Disturbance = 8'h60;
   localparam int LatencyLimit = 36;
@@ -201,7 +202,7 @@ module latency_tb;
   int loop_cycles [Rounds];
   int tap_cycles [Rounds];
 
-  task automatic measure_round(int round);
+  task automatic measure_round(int round, int shift, output bit unmeasured);
     int gap_lanes [2];
     int disturbed;
     int mark_line;
@@ -223,7 +224,7 @@ module latency_tb;
     watching = 1;
     for (int c = 0; mark_line < 0 || c <= mark_line + WatchCycles; c++) begin
       @(negedge sclk);
-      if (mark_line < 0 && c >= MarkCycle + MarkStep * round && dclk === 1'b0) begin
+      if (mark_line < 0 && c >= MarkCycle + MarkStep * round + 2 * shift && dclk === 1'b0) begin
         mark_line = c;
         mark = cycle;
       end
@@ -241,7 +242,17 @@ module latency_tb;
     watching = 0;
     lane_valid = '0;
 
-    // A missed sample shows first as a missing output exactly where the reference has one.
+    // A missed sample shows first as a missing output exactly where the reference has one. The
+    // accumulator runs on through a missed sample, so one that would not have ended a symbol (about
+    // one in a hundred) loses no output; the round is then tried again two cycles later.
+    unmeasured = 0;
+    for (int g = 0; g < 2; g++) begin
+      if (first_seen[gap_lanes[g]] < 0 && shift < MarkRetries - 1) unmeasured = 1;
+    end
+    if (unmeasured) begin
+      $display("round %0d: a missed sample ended no symbol, tried again two cycles later", round);
+      return;
+    end
     for (int g = 0; g < 2; g++) begin
       int lane;
       int value;
@@ -386,7 +397,7 @@ module latency_tb;
     $readmemh({CaseDir, "/samples.hex"}, sample_mem);
     lines = 0;
     while (lines < MaxLines && !$isunknown(sample_mem[lines])) lines++;
-    if (lines < MarkCycle + MarkStep * Rounds + WatchCycles + 2) begin
+    if (lines < MarkCycle + MarkStep * Rounds + 2 * MarkRetries + WatchCycles + 2) begin
       $display("LATENCY FAIL: %0d sample lines in %s", lines, CaseDir);
       $error("no case");
       $finish;
@@ -398,7 +409,13 @@ module latency_tb;
       tap_cycles[round] = -1;
     end
 
-    for (int round = 0; round < Rounds; round++) measure_round(round);
+    for (int round = 0; round < Rounds; round++) begin
+      bit unmeasured;
+      for (int shift = 0; shift < MarkRetries; shift++) begin
+        measure_round(round, shift, unmeasured);
+        if (!unmeasured) break;
+      end
+    end
 
     // the same latency on every track, for each output of a pair, and the same loop
     for (int k = 0; k < Lanes; k++) begin
