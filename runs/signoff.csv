@@ -17,7 +17,7 @@ track_channel,wire_length_um,577102
 yachats_tr,bench_latency_cycles,34
 yachats_tr,bench_rt_pass_cycles,6176
 yachats_tr,bench_soft_per_kcycle,990
-yachats_tr,cell_area_um2,740166
+yachats_tr,cell_area_um2,741389
 yachats_tr,core_area_um2,4.91909e+06
 yachats_tr,die_area_um2,5.14088e+06
 yachats_tr,excepted_endpoints,112
@@ -25,8 +25,8 @@ yachats_tr,exceptions,14
 yachats_tr,hold_slack_ns,0.105523
 yachats_tr,max_delays_ns,71.426
 yachats_tr,period_ns,7.142
-yachats_tr,power_mw,79.1034
-yachats_tr,setup_slack_ns,0.093489
+yachats_tr,power_mw,79.6695
+yachats_tr,setup_slack_ns,0.057692
 yachats_tr,synth_cells,27872
 yachats_tr,timed_endpoints,34252
-yachats_tr,wire_length_um,3.01051e+06
+yachats_tr,wire_length_um,3.01275e+06
