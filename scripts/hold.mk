@@ -6,7 +6,7 @@ HOLD_SIGNOFF_track_channel ?= $(SIGNOFF_OUT)/track_channel
 HOLD_SIGNOFF_yachats_tr ?= $(SIGNOFF_OUT)/yachats_tr
 HOLD_NETLIST_track_channel ?= $(HOLD_SIGNOFF_track_channel)/layout/final.v
 HOLD_NETLIST_yachats_tr ?= $(HOLD_SIGNOFF_yachats_tr)/layout/final.v
-HOLD_FLAT_TIMING ?= $(CHECK_DIR)/timing/func.log $(CHECK_DIR)/timing/shift.log
+HOLD_FLAT_TIMING ?= $(foreach mode,func shift,$(foreach role,$(VIEW_ROLES),$(CHECK_DIR)/timing/$(mode).$(role).log))
 HOLD_FLAT_ENVIRONMENT ?= $(check_flat_environment)
 
 hold_stage = $(call check_stage,$(1))
