@@ -65,7 +65,7 @@ Pins
 
 Every signal pin sits on the edge that its data flow comes from, so the chip's wiring to the slice stays short.
 
-.. list-table:: Pins of ``yachats_tr`` (run 009)
+.. list-table:: Pins of ``yachats_tr`` (run 014)
    :header-rows: 1
 
    * - Edge
@@ -100,9 +100,9 @@ them is synchronous with no synchronizer. ``rclk`` (20 MHz) is the register ring
 Our trees start at the clock pins, and the chip's tree must deliver sclk and dclk to them with no more than the
 0.2 ns between them. The insertion delay from our pins to our registers, which the chip's tree must balance against
 the rest of the chip, is given below as the mean over each clock's registers, with the range in brackets. The means
-of the top's and the partitions' sclk registers are within 0.09 ns of each other at every corner.
+of the top's and the partitions' sclk registers are within 0.08 ns of each other at every corner.
 
-.. list-table:: Insertion delay in ns from our pins, flat (run 009)
+.. list-table:: Insertion delay in ns from our pins, flat (run 014)
    :header-rows: 1
 
    * - Clock
@@ -110,25 +110,25 @@ of the top's and the partitions' sclk registers are within 0.09 ns of each other
      - Typical
      - Fast
    * - sclk, every register
-     - 2.34 (2.20 to 2.43)
-     - 1.46 (1.38 to 1.51)
-     - 0.98 (0.93 to 1.00)
+     - 2.44 (2.31 to 2.67)
+     - 1.56 (1.47 to 1.80)
+     - 1.06 (1.00 to 1.30)
    * - sclk, SRAM clock pins
-     - 1.93 (1.89 to 1.98)
-     - 1.19 (1.16 to 1.22)
-     - 0.79 (0.76 to 0.82)
+     - 1.97 (1.92 to 2.01)
+     - 1.23 (1.20 to 1.26)
+     - 0.83 (0.81 to 0.85)
    * - dclk
-     - 2.22 (2.19 to 2.25)
-     - 1.42 (1.40 to 1.43)
-     - 0.97 (0.96 to 0.98)
+     - 2.36 (2.34 to 2.37)
+     - 1.51 (1.50 to 1.52)
+     - 1.04 (1.04 to 1.05)
    * - rclk
-     - 3.02
-     - 1.96
-     - 1.37
+     - 2.98
+     - 1.94
+     - 1.35
    * - tclk, in shift
-     - 2.44 (2.00 to 2.53)
-     - 1.52 (1.23 to 1.60)
-     - 1.02 (0.81 to 1.11)
+     - 2.54 (2.03 to 2.77)
+     - 1.62 (1.27 to 1.86)
+     - 1.10 (0.86 to 1.35)
 
 The budgets at our ports are counted from the mean clock arrival at our registers, so they already take in this
 delay.
@@ -152,7 +152,17 @@ after the sclk edge at our pins, and the hold cells that this needs are inside t
 
 The soft-output latency from ``smp_data`` to ``soft_data`` is 34 sclk cycles for the first output of a pair and 33
 for the second, the same on every track, which the downstream deskew relies on. It was measured on the routed netlist
-of run 009 as well as on the RTL.
+of run 014 as well as on the RTL.
+
+Idle tracks
+-----------
+
+Each track stops the clock of its datapath 64 sclk cycles after its last sample and starts it again with the next
+valid sample, which is taken at the next edge and leaves with the usual latency. Dropouts and idle tracks therefore
+need nothing from the chip. After ``srst_n`` the clock stays stopped until the track's first sample. A track that the
+chip does not use can be switched off with ``TRACK_OFF``, bit 2 of the track's ``CONTROL`` register at ``0x40 + 16t``.
+The track then ignores its samples, and its datapath clock stops 64 cycles later. Register accesses work with the clock
+stopped, and the ports and registers document, section Datapath clock gate, gives what the registers read then.
 
 Register ring
 -------------
@@ -166,16 +176,17 @@ Scan
 ----
 
 With ``scan_mode`` and ``scan_en`` high, every clock tree carries tclk and the 16 chains run from ``scan_in[k]`` to
-``scan_out[k]``. Chain k passes through chain k mod 4 of partition k / 4 and then a segment of about 400 top
-registers, 823 to 825 scan flops in all (run 009). Lockup latches sit where a chain changes tree. The chip's scan
-controller shifts at 25 MHz, with 10 ns each way on ``scan_in`` and ``scan_out``, counted like the other budgets.
+``scan_out[k]``. Chain k passes through chain k mod 4 of partition k / 4, of 425 or 426 flops, and then a segment of
+400 or 401 top registers, 825 to 827 scan flops in all (run 014). Lockup latches sit where a chain changes tree, and
+the partitions' datapath clock gates are held open while ``scan_en`` is high. The chip's scan controller shifts at
+25 MHz, with 10 ns each way on ``scan_in`` and ``scan_out``, counted like the other budgets.
 
 Power
 -----
 
 The supply pins are TopMetal2 straps running west to east, over TopMetal1 straps that run north to south over the
 whole block. The static IR-drop limit of 3% per rail is shared as 2% at the top and 1% in the partitions, measured
-with our pins as the sources. Run 009 measured 0.317% at the top (3.8 mV) and 0.053% in a partition (0.64 mV), in the
+with our pins as the sources. Run 014 measured 0.258% at the top (3.1 mV) and 0.045% in a partition (0.54 mV), in the
 sustained workload. The drop of the chip's own grid up to our pins is outside these 3% and must be held to the chip's
 budget.
 
@@ -183,7 +194,8 @@ What the chip must guarantee
 ----------------------------
 
 * sclk and dclk from one generator, dclk sclk divided by two and edge-aligned within 0.2 ns at our pins, in every
-  corner. The handoff's hold margins (about 0.1 ns at the fast corner, run 009) assume it.
+  corner. The handoff's hold margins (0.13 ns at the fast corner in run 014, with the 0.2 ns already counted) assume
+  it.
 * The resets asserted and released as given above, and no ring request while an earlier one is outstanding.
 * In shift, ``scan_mode`` and ``scan_en`` high and the three resets held high, so that the synchronizers are
   bypassed with reset inactive.
