@@ -446,11 +446,11 @@ What is not covered
 
 * The top's sign-off figures rest on the partition's timing view, and are estimates. The flat figures do not.
 * The clock tables come from the layout tool's extraction of the saved stages, and the flat slack from sign-off's. On
-  the top the flow reads hold at the slow corner up to 56 ps better than sign-off (runs 011 and 014). At the fast
-  corner, where hold binds, the two agree within 3 ps.
+  the top the flow reads hold at the slow corner up to 44 ps better than sign-off (runs 011 and 014). At the fast
+  corner, where hold binds, the two agree within 4 ps.
 * The routed ECO repairs hold with a margin of 0.05 ns, in the shift mode, whose crossings between trees the
   functional mode does not time. That margin covers the few picoseconds by which the flow's hold can read better than
-  sign-off's at the fast corner, but not the 56 ps at the slow corner, where the slack is larger.
+  sign-off's at the fast corner and the 44 ps at the slow corner, where the slack is larger anyway.
 * The skew step works at the slow corner only and stops when no buffer ahead of a late sink can grow. In run 014 it
   stopped with 103 sinks still more than 0.7 ns after the earliest by their late arrival. The flat skew is within its
   0.8 ns limit at every corner, but the step itself does not guarantee it.

@@ -157,3 +157,23 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 
      - 
      - 
+   * - 014-both-levels-signoff-after-loop-and-gate
+     - bff10d1
+     - track_channel
+     - SIGNOFF PASS
+     - +0.672
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 250,247
+   * - 014-both-levels-signoff-after-loop-and-gate
+     - bff10d1
+     - yachats_tr
+     - SIGNOFF PASS
+     - +0.058
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 741,389
