@@ -1,7 +1,7 @@
 Run 014: both levels signed off after the loop and clock-gate change
 ====================================================================
 
-Both levels were rebuilt from RTL to GDS at commit ``@COMMIT@`` (RTL at ``9de0b2d``) and judged by ``signoff run``
+Both levels were rebuilt from RTL to GDS at commit ``bff10d1`` (RTL at ``9de0b2d``) and judged by ``signoff run``
 whole, each with ``--record``: ``signoff/track_channel.toml`` first, then ``signoff/yachats_tr.toml``. Both ended in
 SIGNOFF PASS, with the die-area goals of the frozen outline. The project's own checks (``make checks``) passed on the
 same layouts, and the hand-off views were built and checked from them (``make handoff check-views``).
