@@ -101,7 +101,7 @@ unlocked, and the free-running accumulator alone left 51 and two wrong-sign ends
 KI 12 and KI 13 were close at 16 seeds (1 and 2 events missed, no wrong sign), so both ran at 64 seeds a speed, 3,807
 events on 384 tracks (``--seeds 64 --ki 12`` and ``--ki 13``). KI 12 missed 33 locks and left 2 tracks on the wrong
 sign, one a false lock from reset at -0.5%. KI 13 missed 5 and left none on the wrong sign, and is the default.
-Two other fixes were tried first, in an exploratory copy of the model that is not in the repository and that judged a track by its last 400 symbols: an integrator held for 128 symbols after each dropout, and an integrator that updates only while the average slicer error is small. With the first design's rounding and accumulator they left 18 and 16 of 96 tracks unlocked or on the wrong sign, against 14 without either, so neither went further. Fractional integrator bits (four) with the new loop did no better either. Narrower loops did worse: KP 3 or 5 with KI 12 or 13 missed 24 to 81 of 1,878 events at 32 seeds. A wider integrator
+Two other fixes were tried first, in an exploratory copy of the model that is not in the repository and that judged a track by its last 400 symbols: an integrator held for 128 symbols after each dropout, and an integrator that updates only while the average slicer error is small. With the first design's rounding and accumulator they left 18 and 16 of 96 tracks unlocked or on the wrong sign, against 14 without either, so neither went further. Four fractional integrator bits with the new loop made it worse in that copy (4 tracks against none). Narrower loops did worse: KP 3 or 5 with KI 12 or 13 missed 24 to 81 of 1,878 events at 32 seeds. A wider integrator
 (``--integ-limit 767`` or 1023) did not change the misses.
 
 The check also counts cycle slips in lock, between neighbouring interpolants with no dropout in their windows: none with the new loop and one with the first design's settings. Slips across a dropout are not defined, since the symbols lost in it are not reported at the ports.
