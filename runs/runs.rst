@@ -177,3 +177,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 741,389
+   * - 015-release
+     - edcca78
+     - both
+     - SIGNOFF PASS, release 1.0 from a clean clone
+     - +0.672 / +0.058
+     - 0
+     - +0.127 / +0.106
+     - 0
+     - 0
+     - 250,247 / 741,389

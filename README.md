@@ -16,7 +16,7 @@ SRAMs in six facing pairs beside them, the engine, handoff and ring in the east 
 
 Both levels are signed off: `signoff run` ended in SIGNOFF PASS on `signoff/track_channel.toml` and then on
 `signoff/yachats_tr.toml` in run 014, every mode and corner, with the figures recorded in `runs/signoff.csv`. Each
-figure names the run (in `runs/`) it comes from. Run 014 built both levels at commit bff10d1 (RTL at 9de0b2d), and the release run 015 rebuilt them from a clean clone.
+figure names the run (in `runs/`) it comes from. Run 014 built both levels at commit bff10d1 (RTL at 9de0b2d), and the release run 015 rebuilt them from a clean clone of edcca78 with the same figures.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -78,7 +78,11 @@ Open, each listed in `signoff/pending` or in the run records:
 
 ## Release 1.0
 
-@RELEASE@
+Release 1.0 is commit edcca78. From a clean clone of it with an empty build folder, `make signoff` and then
+`make handoff check-views` rebuilt both levels and their hand-off views in 57 minutes on 8 cores (run 015): SIGNOFF PASS
+at both levels with the record compared, every own check passing, every view checked, and every sign-off figure equal
+to run 014's. To rebuild it, clone that commit and run the same two commands; the README's figures are those of runs
+014 and 015.
 
 ## Using it
 
