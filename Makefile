@@ -8,6 +8,10 @@ LEVELS = track_channel yachats_tr
 
 include flow/flow.mk
 include scripts/checks.mk
+-include eco/eco.mk
+-include flow/eco_track_channel.mk
+-include flow/eco_yachats_tr.mk
+-include scripts/eco_checks.mk
 -include flow/handoff.mk
 -include scripts/hold.mk
 -include scripts/power.mk

@@ -1,0 +1,24 @@
+# Release 1.1: the erasure change as an ECO on release 1.0. The patches in eco/ change RTL, model,
+# bench and checks. They are applied, in name order, to a copy of the project's files in ECO_SRC,
+# where the patched channel generator writes the copy's own test cases and the project's own checks
+# can run on the ECO'd levels. The released files stay untouched.
+
+ECO_SRC = build/eco/src
+ECO_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO_FILES := $(shell git ls-files -- . ':!:build' ':!:eco' ':!:doc' ':!:runs' 2>/dev/null)
+
+# the copy is made again when a patch or a copied file changes content
+$(eval $(call stamp_rule,eco_sources,$(ECO_PATCHES) $(ECO_FILES)))
+$(ECO_SRC)/done: $(call stamp,eco_sources)
+	@test -n "$(ECO_FILES)" || { echo "no project files listed by git"; exit 1; }
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	tar cf - $(ECO_FILES) | tar xf - -C $(ECO_SRC)
+	for patch in $(ECO_PATCHES); do \
+	    echo "applying $$patch"; \
+	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	cd $(ECO_SRC) && $(PYTHON) model/generate_cases.py > generate_cases.log 2>&1 || { tail -5 generate_cases.log; exit 1; }
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/done
