@@ -104,6 +104,11 @@ A transfer on ``prior_data`` takes place at a dclk edge where ``prior_valid`` an
 ``prior_ready`` is a register on dclk. ``soft_valid`` and ``rt_valid`` mark each value or word for exactly one dclk
 cycle, and the data are 0 when not valid.
 
+A track's soft outputs are its detected symbols and its erasures, in symbol order. An erasure is a valid output of 0
+(``000000``) for a symbol instant that fell in a dropout, and leaves at the latency that a detected symbol of that
+instant would have had (see the design plan, Erasures, for which instants of a dropout get one). A detected symbol of
+bit 1 with reliability 0 reads the same. In release 1.0 a lost symbol gave no output.
+
 Partition ports
 ---------------
 
@@ -132,7 +137,7 @@ All ports are registered inside ``track_channel`` on the rising edge of ``clk``,
      - ``soft_data``, ``soft_valid``
      - 6, 1
      - out
-     - soft output, one a cycle
+     - soft output or erasure, at most one a cycle
    * - East
      - ``buf_data``, ``buf_valid``
      - 8, 1
@@ -304,7 +309,8 @@ taken into the output packer, so after an early end it may count one output that
 
 Sample indices count the valid samples of the track since ``srst_n`` (16 bits, wrapping). Symbol numbers count the
 track's interpolants since ``srst_n`` (16 bits, wrapping), so the live soft output of symbol number S is the (S+1)-th
-valid soft output of that track after reset.
+detected soft output of that track after reset, which is the (S+1+E)-th valid soft output when E erasures came before
+it. A re-timing pass makes no erasures: its k-th output lines up with the k-th detected output of the segment.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -368,14 +374,17 @@ cases:
    * - Case
      - Seen at the ports and registers
    * - Samples stop
-     - The soft outputs of the samples already taken leave with their usual latency. ``PHASE`` goes on advancing by the
-       advance every cycle for 64 cycles after the last sample, and then holds, as do ``INTEG``, ``SYMBOLS`` and
-       ``GAIN``. ``soft_valid`` and ``buf_valid`` stay low.
+     - The soft outputs of the samples already taken leave with their usual latency, and so do the erasures of the
+       symbol instants that ``PHASE`` steps over. ``PHASE`` goes on advancing by the advance every cycle for 64 cycles
+       after the last sample (61 steps after that sample is ``x0``), and then holds, as do ``INTEG``, ``SYMBOLS`` and
+       ``GAIN``. After the last erasure ``soft_valid`` and ``buf_valid`` stay low.
    * - Samples resume after the gate has closed
      - The first sample is taken at the edge after it reaches the pins and its soft output leaves after the usual
-       latency, 34 cycles to the dclk output register for the first of a pair.
+       latency, 34 cycles to the dclk output register for the first of a pair. The accumulator steps in the three
+       cycles before that sample is ``x0``, and a carry in them gives an erasure ahead of the sample's own output.
    * - Samples resume within 64 cycles
-     - The gate has not closed, and the phase has moved on with the ADC through the gap.
+     - The gate has not closed, the phase has moved on with the ADC through the gap, and every symbol instant of the
+       gap has left as an erasure.
    * - ``TRACK_OFF`` set
      - As if the samples stopped at the write: the last sample taken is the one at the pins in the cycle after the
        write's ``cfg_write`` strobe at the partition.

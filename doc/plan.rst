@@ -8,6 +8,11 @@ sample buffer, adding the decoder's priors to its branch metrics. The design is 
 copies of the partition ``track_channel`` under the top ``yachats_tr``, which holds the sample buffers (12 SRAMs), the
 re-timing engine, the handoff to dclk and the register ring.
 
+This document describes release 1.1. It differs from release 1.0 in one point: a symbol instant that falls in a dropout
+now leaves the track as an erasure, a valid soft output of zero, so that the decoder receives one output for every
+symbol instant at a fixed latency (see Erasures). In release 1.0 such a symbol gave no output at all. Release 1.1 is
+built as a functional ECO on release 1.0's routed databases (see Release 1.1 as an ECO).
+
 This document is the specification. What is seen at the ports and registers, and the outcome wherever requests meet,
 is given in the ports and registers document. Review findings and the tests that cover them are in the design review.
 
@@ -101,13 +106,14 @@ The phase accumulator ``acc`` is a 16-bit unsigned fraction of a symbol. In a cy
 symbol instant fell between ``x1`` and ``x0``, and an interpolant is made from this window with the phase index
 ``mu = ~sum[15:11]`` (5 bits, bitwise inverse). The advance ``adv`` comes from the loop filter and lies in 0..65535,
 below one symbol, so the accumulator wraps at most once a cycle. The symbol counter ``symbols`` (16 bits, wrapping)
-counts the carries of cycles with a valid ``x0``.
+counts the carries of cycles with a valid ``x0``. We call these symbols detected.
 
 In the live channel the accumulator runs freely: in a cycle with no valid ``x0`` it still takes ``acc <= sum[15:0]``,
 because the ADC runs on through a dropout and the symbol instants move on with it. A carry in such a cycle makes no
-interpolant and is not counted, since its symbol is lost, and the window does not shift. For example, after a dropout
-of 40 cycles at the nominal advance of 64888, the accumulator has moved on by 40 times 64888 modulo 65536 and
-``symbols`` has not changed, although about 39.6 symbol instants have passed. The engine's accumulator advances only on
+interpolant and is not counted, since its symbol is lost, and the window does not shift. Each such carry gives an
+erasure instead (see Erasures). For example, after a dropout of 40 cycles at the nominal advance of 64888, the
+accumulator has moved on by 40 times 64888 modulo 65536 and ``symbols`` has not changed, although about 39.6 symbol
+instants have passed, and 39 or 40 erasures are on their way to the soft output. The engine's accumulator advances only on
 valid samples, because the engine reads the buffer without gaps. While the datapath clock gate is closed (see below)
 the accumulator stops like every other datapath register.
 
@@ -313,6 +319,88 @@ loop at that sample.
 The soft-output register is reset synchronously and stays on the partition's free clock, while the buffer tap is part
 of the gated datapath.
 
+Erasures
+~~~~~~~~
+
+A carry of the accumulator in a cycle without a valid ``x0`` is a lost symbol. For each one the partition emits an
+erasure: ``soft_valid`` high with ``soft_data`` 0 (``000000``, zero reliability), at the time the soft output of an
+interpolant made in that cycle would have left. The decoder therefore receives exactly one output for every symbol
+instant that the accumulator steps over, in symbol order, at the fixed latency, and its deskew stays aligned across
+a dropout.
+
+The lost symbol is flagged beside the carry, as ``lost = running && !x0_valid && sum[16]``, where ``running`` is the
+condition under which the accumulator steps rather than reloading its own value (see Datapath clock gate). It enters a
+28-stage delay line ``erasure_q`` on the datapath clock at the edge that would have registered a detected carry into
+the coefficient stage, and moves one stage an edge. The 28 stages match the coefficient, product, interpolant and
+branch-metric registers, survivor position 0 and positions 1 to 23, so the last stage is high exactly where survivor
+position 23 would have held the symbol. The soft-output register takes ``soft_valid = detector valid || erasure_q[27]``.
+``soft_data`` needs no change, because the detector gives 0 for a position that is not valid, and the detector's
+position 23 is never valid in an erasure's cycle: a cycle has a valid ``x0`` or not, and only one carry.
+
+Erasures never enter the detector, the error detectors, the loop filter, the gain loop, the symbol counter or the
+buffer tap. The detector sees the lost symbol's cycle as a bubble, exactly as in release 1.0, so detected symbols keep
+their values and their latency (34, and 33 for the second of a pair). The checkpoints, ``SYMBOLS`` and the loop state
+are those of release 1.0.
+
+A detected symbol of bit 1 with reliability 0 also reads ``000000``. Both mean that the decoder has no information on
+the bit, so the decoder needs no way to tell them apart. The bench tells them apart by the model's record.
+
+**At the gate's 64-cycle edge.** Erasures follow the accumulator's steps, and the accumulator steps only while the gate
+passes edges with ``running`` high. A dropout of L cycles is L cycles with ``smp_valid`` low (or ``TRACK_OFF`` set)
+between two samples at the pins. With the last sample before it at the pins in cycle 1000, that sample is ``x0`` in
+cycle 1003, the L cycles without ``x0`` are cycles 1004 to 1003 + L, and ``running`` is high up to cycle 1064 and again
+from the cycle of the next sample, 1001 + L.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Dropout (cycles)
+     - Accumulator steps without ``x0``
+     - Lost symbols with an erasure
+   * - 1 to 63
+     - L, every cycle of the dropout
+     - all
+   * - 64
+     - 64, cycles 1004 to 1067, since the next sample at 1065 keeps ``running`` high
+     - all
+   * - 65
+     - 64, all but cycle 1065, whose edge the gate holds
+     - all but a carry of cycle 1065 (0 or 1 symbol)
+   * - more than 65
+     - 64, cycles 1004 to 1064 and the three cycles 1001 + L to 1003 + L while the next sample moves to ``x0``
+     - the carries of those 64 steps; the instants in between give no output
+
+After a dropout of more than 64 cycles the accumulator is behind the ADC by the L - 64 cycles that it did not step,
+as in release 1.0, and the loop re-acquires. The same three steps follow the first sample after a reset or after
+``TRACK_OFF`` is cleared: from reset the accumulator goes 0, 64888, 64240 (a carry), 63592 (a carry) before the first
+sample reaches ``x0``, so the first detected output of a track is preceded by two erasures.
+
+**The gate stays open until the last erasure has left.** The gate's enable also holds while any stage of ``erasure_q``
+is set. In those edges ``running`` is low, so the accumulator reloads its own value, exactly as at a ``GAIN`` write
+while idle, and the loop state stays as in release 1.0. The last step of a stop is in cycle 1064 (with the last sample
+at the pins in cycle 1000); an erasure from it enters the line at edge 1065 and reaches the last stage at edge 1092, so
+the gate passes edge 1093, which moves it into the soft-output register, and holds edge 1094 and later. Without an
+erasure in the line the gate closes as in release 1.0.
+
+**Rate at the handoff.** Because ``adv`` is below 65536, the accumulator carries at most once a step, and a step's
+carry is either detected (valid ``x0``) or lost. Detected symbols and erasures together are therefore at most one a
+sclk cycle, which is the rate that the handoff already carries: each sclk cycle's output has its own half of the dclk
+word and its own valid bit (the first of a pair through the pair register, the second straight into the output
+register), so the packing never drops or reorders an output. For example, at the largest advance of 65535 every step
+carries except one in 65536, and each of those sclk cycles fills its half of a dclk word whether it is detected or an
+erasure.
+
+**Throughput figure.** The bench's ``FIGURE soft_per_kcycle`` counts detected outputs only, as in release 1.0.
+
+**A re-timing pass over a dropout.** The buffer holds only valid samples, and the engine's accumulator steps only on
+them, so a pass makes no erasures. For a segment that spans a dropout, the live channel sent the segment's detected
+outputs with one erasure for each lost symbol between them, while the pass gives outputs for detected symbols only.
+From the first dropout on, the pass's k-th output therefore lines up with the live channel's k-th detected output of
+the segment, not with its k-th output, and the decoder must skip the erasures of the live stream when it matches the
+two. Around each dropout the engine's own phase also jumps, since its accumulator does not run through the dropout
+(design review, C5), so the outputs near a dropout can differ from the live ones beyond the erasures. The engine's
+pass itself is as in release 1.0.
+
 Datapath clock gate
 ~~~~~~~~~~~~~~~~~~~
 
@@ -323,11 +411,14 @@ loop filter, gain loop and buffer tap run on the output of ``u_datapath_gate``, 
 counter ``idle_count`` stay on ``clk``.
 
 ``idle_count`` is set to 0 by an edge that takes a sample into the input register and otherwise counts edges up to 64,
-where it stays. Reset sets it to 64. The gate's enable ``datapath_enable`` is high in a cycle when a sample is accepted
-at the pins (``smp_valid`` high, ``TRACK_OFF`` clear), when ``idle_count`` is below 64, or when a ``GAIN`` write is
-applied at the coming edge. The gate therefore passes the edge that takes each sample and the 64 edges after the last
-one. For example, with the last sample at the pins in cycle 1000, edges 1001 to 1065 pass and edge 1066 is the first
-that is held. A sample at the pins in cycle 2000 opens edge 2001 for itself, so the latency is unchanged.
+where it stays. Reset sets it to 64. The condition ``running`` is high in a cycle when a sample is accepted at the pins
+(``smp_valid`` high, ``TRACK_OFF`` clear) or when ``idle_count`` is below 64. The gate's enable ``datapath_enable`` is
+high when ``running`` is, when a ``GAIN`` write is applied at the coming edge, or when an erasure is in the delay line
+(see Erasures). The gate therefore passes the edge that takes each sample, the 64 edges after the last one, and the
+edges that the last erasure needs to leave. For example, with the last sample at the pins in cycle 1000, edges 1001 to
+1065 pass with ``running`` high, then edges up to 1093 pass if the step of cycle 1064 carried, and the first edge that
+is held follows. A sample at the pins in cycle 2000 opens edge 2001 for itself, so the latency is unchanged. In release
+1.0 the enable had no erasure term and edge 1066 was always the first held.
 
 The 64 cycles cover the 32-stage pipeline, so every valid bit has cleared and the soft-output register holds an invalid
 output before the gate closes. They also let the free-running accumulator carry the phase across a dropout of up to 64
@@ -336,8 +427,8 @@ cycles after the last sample, and the loop re-acquires when samples return.
 
 After reset the gate stays closed until the first sample, so ``PHASE`` reads 0 until then. ``GAIN`` is the only
 register held in the datapath that a write changes, so a ``GAIN`` write opens the gate for the one edge that loads the
-gain accumulator. At that edge the interpolator's accumulator is loaded with its own value, so that a register write
-never moves the phase. ``CONTROL`` and ``NOMINAL`` are in the register block on ``clk``. The advance register follows
+gain accumulator. At that edge, and at every edge that passes with ``running`` low, the interpolator's accumulator is
+loaded with its own value, so that neither a register write nor a draining erasure moves the phase. ``CONTROL`` and ``NOMINAL`` are in the register block on ``clk``. The advance register follows
 ``NOMINAL`` at the next edge that the gate passes.
 
 ``datapath_enable`` is formed from the ``smp_valid`` pin, so the gate's enable takes the sample ports' input budget.
@@ -668,6 +759,51 @@ Hold buffers must stay under 8% of standard-cell area at each level, about 18,00
 at the top with the first synthesis's areas. In ``shift`` every tree carries tclk, and lockup latches keep the chains safe against the skew between
 trees at the fast corner.
 
+Release 1.1 as an ECO
+---------------------
+
+Release 1.0 is signed off and handed over, so release 1.1 is built the way a block in hand-off is changed: as a
+functional ECO on release 1.0's routed databases, while release 1.0's RTL, scripts and constraints stay as they are and
+still rebuild its databases. The RTL, model, bench and check changes are patches in ``eco/``, applied to a copy of the
+project. The design has no spare cells, so the partition's ECO places new cells on the base layers, in free sites
+beside the logic they join, and routes them incrementally. Every cell of release 1.0 keeps its place.
+
+The change needs these cells in each partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+     - For
+   * - Scan flops with reset (``erasure_q``)
+     - 28
+     - the delay line, one a pipeline stage from the coefficient register to survivor position 23
+   * - Gates for ``lost``
+     - 2
+     - the existing carry of the accumulator's adder, taken without ``x0_valid`` and with ``running``
+   * - OR of the delay line
+     - 10
+     - ``erasure_pending`` from 28 bits, in four-input and two-input gates
+   * - OR into the gate's enable and into ``soft_valid``
+     - 2
+     - one gate each
+   * - Clock, scan-enable and reset buffers
+     - up to 6
+     - the gated clock's leaves have little spare fanout under the library's limit of 8
+   * - Hold and repair buffers
+     - up to 32
+     - the delay line is a shift register from flop to flop, each stage a hold path
+   * - **Total**
+     - **at most 80**
+     -
+
+The 28 flops with their gates take about 2,000 um2, under 1% of the partition's area, so its utilization stays near
+release 1.0's 64.4%. The partition's pins, pin shapes and outline do not change, so its LEF abstract stays the same
+and the top needs only the new timing views and GDS. The top's ECO therefore repairs timing and hold only and adds no
+sclk sink, since its skew (0.742 ns against the limit of 0.8 ns) and its tightest setup path (+0.058 ns) leave no room
+for a new branch of the tree.
+
 Verification
 ------------
 
@@ -685,7 +821,16 @@ and ``FIGURE latency_cycles``. Other runs cover each reset alone in mid-traffic 
 it ends, the tape-speed extremes with a phase step and valid gaps, re-timing collisions and errors, and ring access to
 every register. The design review names the run for each review finding.
 
+For release 1.1 the model and the bench emit and check erasures, and the run ``erasures`` drives every track at both
+speed extremes with dropouts of each length from 1 to 64 cycles and one of several hundred, resets each domain alone
+in mid-dropout with a sample or an access in the first cycle after it ends, and accesses registers while the gate is
+closed. It checks that every symbol instant that the model's accumulator steps over gives exactly one output, that
+erasures sit where the model puts them, and that detected outputs keep their values and latency. It fails on release
+1.0's RTL, which is short by the lost symbols after the first dropout.
+
 Sign-off is the ``signoff`` command at both levels, with configurations ``signoff/track_channel.toml`` and
-``signoff/yachats_tr.toml``. The project's own scripts cover a scan shift simulation through every chain, a short
+``signoff/yachats_tr.toml`` for release 1.0 and ``signoff/track_channel_eco.toml`` and ``signoff/yachats_tr_eco.toml``
+for release 1.1. The latter two have the same limits, the ECO's own targets, and a ``[frozen]`` table that compares
+each ECO'd layout with release 1.0's. The project's own scripts cover a scan shift simulation through every chain, a short
 four-state reset simulation, flat timing across the levels, and the targets that the command does not measure
 (utilization, skew, insertion delay, hold-buffer area, channel widths, the outline).
