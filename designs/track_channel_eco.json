@@ -47,7 +47,7 @@
     ],
     "instance": "dut.u_track0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

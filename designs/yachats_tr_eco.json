@@ -74,17 +74,17 @@
     ],
     "seconds": 4,
     "plusargs": [
-      "+test=workload",
-      "+test=segments",
-      "+test=reset_sclk",
-      "+test=reset_dclk",
-      "+test=reset_ring",
-      "+test=speed_fast",
-      "+test=speed_slow",
-      "+test=retime",
-      "+test=early_end",
-      "+test=registers",
-      "+test=scan_capture"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=segments +cases=build/eco/src/tests/cases",
+      "+test=reset_sclk +cases=build/eco/src/tests/cases",
+      "+test=reset_dclk +cases=build/eco/src/tests/cases",
+      "+test=reset_ring +cases=build/eco/src/tests/cases",
+      "+test=speed_fast +cases=build/eco/src/tests/cases",
+      "+test=speed_slow +cases=build/eco/src/tests/cases",
+      "+test=retime +cases=build/eco/src/tests/cases",
+      "+test=early_end +cases=build/eco/src/tests/cases",
+      "+test=registers +cases=build/eco/src/tests/cases",
+      "+test=scan_capture +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
