@@ -24,8 +24,12 @@ help:
 	@echo "make mutants        signoff coverage and mutants at both levels"
 	@echo "make flow-ci        partition through global placement, its checks and equivalence"
 	@echo "make early          signoff --early at both levels"
+	@echo "make eco-sources    the patched copy of release 1.1 in build/eco/src, with its cases"
+	@echo "make eco-test-model, eco-bench, eco-mutants   the same checks on release 1.1's patched sources"
 	@echo "make ci             all of the above that CI runs"
-	@echo "make signoff        both levels from RTL to GDS, a whole sign-off of each, and the project's own checks"
+	@echo "make signoff        release 1.0's levels from RTL to GDS, the ECO of each, a whole sign-off of each ECO'd"
+	@echo "                    level and the project's own checks on them"
+	@echo "make signoff-1.0    release 1.0's levels, a whole sign-off of each and the own checks, as released"
 	@echo "make checks         the project's own checks on the latest saved stage of each level"
 	@echo "make pictures       the routed pictures in doc/images"
 	@echo "make handoff        GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in build/handoff"
@@ -68,16 +72,30 @@ early: $(track_channel_DEF)/3_3_place_gp.def $(yachats_tr_WORK)/synth/netlist.v
 $(track_channel_DEF)/3_3_place_gp.def: $(track_channel_RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci
-ci: test-model bench mutants flow-ci early
+ci: test-model bench mutants flow-ci early eco-test-model eco-bench eco-mutants
 
-# every level from RTL to GDS, a whole sign-off of each (the partition first), then the own checks
+# release 1.0: every level from RTL to GDS, a whole sign-off of each (the partition first), then
+# the own checks
 SIGNOFF_INPUTS = $(track_channel_RESULTS)/6_final.gds $(track_channel_VIEWS) $(yachats_tr_RESULTS)/6_final.gds
 
-.PHONY: signoff
-signoff: $(SIGNOFF_INPUTS)
+.PHONY: signoff-1.0
+signoff-1.0: $(SIGNOFF_INPUTS)
 	status=0; \
 	for level in $(LEVELS); do \
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+# release 1.1: release 1.0's levels rebuilt, the ECO of each on its routed database, a whole
+# sign-off of each ECO'd level (the partition first), then the own checks on them
+.PHONY: signoff
+signoff: eco-sources
+	$(MAKE) --no-print-directory eco-track_channel
+	$(MAKE) --no-print-directory eco-yachats_tr
+	status=0; \
+	for level in $(ECO_LEVELS); do \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status

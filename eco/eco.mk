@@ -11,14 +11,32 @@ ECO_FILES := $(shell git ls-files -- . ':!:build' ':!:eco' ':!:doc' ':!:runs' 2>
 $(eval $(call stamp_rule,eco_sources,$(ECO_PATCHES) $(ECO_FILES)))
 $(ECO_SRC)/done: $(call stamp,eco_sources)
 	@test -n "$(ECO_FILES)" || { echo "no project files listed by git"; exit 1; }
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	tar cf - $(ECO_FILES) | tar xf - -C $(ECO_SRC)
+	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
+	tar cf - $(ECO_FILES) | tar xf - -C $(ECO_SRC).new
 	for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
-	    patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	    patch -d $(ECO_SRC).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
 	done
-	cd $(ECO_SRC) && $(PYTHON) model/generate_cases.py > generate_cases.log 2>&1 || { tail -5 generate_cases.log; exit 1; }
+	cd $(ECO_SRC).new && $(PYTHON) model/generate_cases.py > generate_cases.log 2>&1 || { tail -5 generate_cases.log; exit 1; }
+	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
 	touch $@
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/done
+
+# the model's tests, and sign-off's bench, coverage and mutants, on the patched sources
+ECO_LEVELS = track_channel_eco yachats_tr_eco
+
+.PHONY: eco-test-model eco-bench eco-mutants
+eco-test-model: $(ECO_SRC)/done
+	cd $(ECO_SRC) && $(PYTHON) -m pytest -q tests/model
+
+eco-bench: $(ECO_SRC)/done
+	for level in $(ECO_LEVELS); do \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench || exit 1; \
+	done
+
+eco-mutants: $(ECO_SRC)/done
+	for level in $(ECO_LEVELS); do \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml --only coverage,mutants --out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
+	done
