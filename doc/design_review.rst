@@ -236,3 +236,58 @@ accepted. The findings C1 to C14 follow.
      - No register shows the gate state or lost symbols.
      - Not added. The gate is checked by ``check-gate`` in simulation.
      - ``check-gate``.
+
+Review of the erasure change
+----------------------------
+
+Release 1.1 emits an erasure for every symbol instant that the accumulator steps over without a sample. The changed
+plan was reviewed against the requirements alone, by a reviewer with no part in the change, before any of it was built.
+Its findings E1 to E5 follow. The plan's rule at the gate's 64-cycle edge, the drain of the delay line, the reset case,
+the handoff's rate and the area were worked through and found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - E1
+     - high
+     - A detected bit 1 with reliability 0 reads ``000000``, like an erasure. After a dropout of 2 cycles the decoder
+       may see three zeros in a row and cannot tell whether two or three are erasures, so it cannot count the erasures
+       of a dropout from the ports.
+     - Not fixed. The change keeps every detected value and gives erasures the code ``000000``, and the ports have no
+       spare bit. Both codes mean zero reliability to the LDPC decoder. The plan and the ports document now say that
+       the erasures of a dropout cannot be counted at the ports. Open.
+     - Bench run ``erasures`` tells them apart by the model's record and checks both kinds.
+   * - E2
+     - medium
+     - A pass over a segment with a dropout of 40 cycles: the engine is left 0.6 symbol from the live accumulator and
+       settles on the neighbouring instant, so its outputs after the dropout are offset by one from the live detected
+       ones. The plan claimed they line up.
+     - The plan now says that a pass lines up with the live stream only up to the segment's first dropout, and that the
+       offset after each dropout is -1, 0 or +1. The engine is unchanged (C5 stays open).
+     - Bench runs compare every pass bit for bit with the model, passes over dropouts included.
+   * - E3
+     - low
+     - A ``NOMINAL`` write during the drain reaches the advance at a drain edge, where release 1.0 took it when samples
+       resumed, so the first interpolants after the next sample can differ.
+     - Stated in the plan and the ports document as the rule: the advance follows ``NOMINAL`` at every edge that the
+       gate passes, drain edges included.
+     - Bench run ``erasures``: ``NOMINAL`` and ``GAIN`` written while erasures drain, dropouts of 65, 92 and 93 cycles.
+   * - E4
+     - low
+     - Text left from release 1.0: ``PHASE`` "advances until the gate closes", the gate "open 64 cycles", the
+       65-cycle row said the gate holds the edge.
+     - Reworded in the plan and the ports document.
+     - Documents only.
+   * - E5
+     - low
+     - The ECO's cell count left out fanout buffers for 28 new loads on the clock, scan enable and reset, the hold path
+       from ``smp_valid`` through ``running`` to the first stage, and how the flops join the scan chains.
+     - The plan's derivation now has up to 15 buffers and 33 hold and repair cells (at most 90), and the chains take
+       seven flops each.
+     - Frozen check and the goal ``cells_added`` in the partition's ECO sign-off; ``check-scan``.

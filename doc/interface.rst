@@ -350,7 +350,7 @@ Track t's registers are at ``0x40 + 16t`` plus the local address below, which th
      - ``PHASE``
      - read
      - 0
-     - phase accumulator; it also advances without samples until the datapath clock gate closes
+     - phase accumulator; it also advances without samples for 64 cycles after the last one
    * - 0x5
      - ``SYMBOLS``
      - read
@@ -364,9 +364,10 @@ first valid sample after the bit is cleared.
 Datapath clock gate
 -------------------
 
-The partition's datapath runs on a gated clock, which is open while samples arrive and for 64 cycles after the last
-one (see the design plan, Datapath clock gate). What is seen at the ports is the same as with a free clock, in these
-cases:
+The partition's datapath runs on a gated clock, which is open while samples arrive, for 64 cycles after the last
+one, and then until the last erasure has left, up to 28 cycles more (see the design plan, Datapath clock gate). The
+accumulator steps only in the first 64 of those cycles. What is seen at the ports is the same as with a free clock, in
+these cases:
 
 .. list-table::
    :header-rows: 1
@@ -394,7 +395,7 @@ cases:
      - The gate opens for the one edge that loads the gain. ``GAIN`` reads the new value and ``PHASE`` does not move.
    * - A ``NOMINAL`` write while the gate is closed
      - ``NOMINAL`` reads the new value at once. The loop uses it from the first edge that the gate passes, when samples
-       resume.
+       resume, or at the next edge while erasures drain.
 
 Where requests meet
 -------------------

@@ -342,8 +342,11 @@ buffer tap. The detector sees the lost symbol's cycle as a bubble, exactly as in
 their values and their latency (34, and 33 for the second of a pair). The checkpoints, ``SYMBOLS`` and the loop state
 are those of release 1.0.
 
-A detected symbol of bit 1 with reliability 0 also reads ``000000``. Both mean that the decoder has no information on
-the bit, so the decoder needs no way to tell them apart. The bench tells them apart by the model's record.
+A detected symbol of bit 1 with reliability 0 also reads ``000000``. Both give the decoder no information on the bit,
+so its LDPC decoding needs no way to tell them apart, and the ports have no spare bit to mark an erasure, since the
+release keeps every detected value. What the decoder cannot do from the ports alone is count the erasures of a
+dropout, where a detected output next to them reads ``000000`` (design review, E1). The bench tells them apart by the
+model's record.
 
 **At the gate's 64-cycle edge.** Erasures follow the accumulator's steps, and the accumulator steps only while the gate
 passes edges with ``running`` high. A dropout of L cycles is L cycles with ``smp_valid`` low (or ``TRACK_OFF`` set)
@@ -364,7 +367,8 @@ from the cycle of the next sample, 1001 + L.
      - 64, cycles 1004 to 1067, since the next sample at 1065 keeps ``running`` high
      - all
    * - 65
-     - 64, all but cycle 1065, whose edge the gate holds
+     - 64, all but cycle 1065, in which ``running`` is low (the gate passes that edge only while an erasure drains,
+       and the accumulator then reloads its own value)
      - all but a carry of cycle 1065 (0 or 1 symbol)
    * - more than 65
      - 64, cycles 1004 to 1064 and the three cycles 1001 + L to 1003 + L while the next sample moves to ``x0``
@@ -395,11 +399,14 @@ erasure.
 **A re-timing pass over a dropout.** The buffer holds only valid samples, and the engine's accumulator steps only on
 them, so a pass makes no erasures. For a segment that spans a dropout, the live channel sent the segment's detected
 outputs with one erasure for each lost symbol between them, while the pass gives outputs for detected symbols only.
-From the first dropout on, the pass's k-th output therefore lines up with the live channel's k-th detected output of
-the segment, not with its k-th output, and the decoder must skip the erasures of the live stream when it matches the
-two. Around each dropout the engine's own phase also jumps, since its accumulator does not run through the dropout
-(design review, C5), so the outputs near a dropout can differ from the live ones beyond the erasures. The engine's
-pass itself is as in release 1.0.
+Up to the segment's first dropout the pass's k-th output stands for the same symbol as the live channel's k-th
+output of the segment. After a dropout the two no longer line up. The live stream carries an erasure for each lost
+symbol, which the pass lacks, and the engine's accumulator, which did not run through the dropout, is left a fraction
+of a symbol away from the live one's (design review, C5). Where that fraction is above one half, the engine's loop
+settles on the neighbouring symbol instant, so after each dropout the pass's count is offset from the live channel's
+detected count by -1, 0 or +1, which neither side knows in advance (design review, E2). For example, a dropout of 40
+cycles at the nominal advance leaves the engine 0.6 symbol behind. The decoder can therefore match a pass with the
+live stream only up to the segment's first dropout. The engine's pass itself is as in release 1.0.
 
 Datapath clock gate
 ~~~~~~~~~~~~~~~~~~~
@@ -418,7 +425,10 @@ high when ``running`` is, when a ``GAIN`` write is applied at the coming edge, o
 edges that the last erasure needs to leave. For example, with the last sample at the pins in cycle 1000, edges 1001 to
 1065 pass with ``running`` high, then edges up to 1093 pass if the step of cycle 1064 carried, and the first edge that
 is held follows. A sample at the pins in cycle 2000 opens edge 2001 for itself, so the latency is unchanged. In release
-1.0 the enable had no erasure term and edge 1066 was always the first held.
+1.0 the enable had no erasure term and edge 1066 was always the first held. Every edge that the gate passes also
+loads ``adv`` with ``nominal + integ``, as in release 1.0, so a ``NOMINAL`` write during the drain reaches the advance
+at the next drain edge instead of when samples resume (design review, E3). The first steps after the next sample then
+use the new advance, which is what the write asks for.
 
 The 64 cycles cover the 32-stage pipeline, so every valid bit has cleared and the soft-output register holds an invalid
 output before the gate closes. They also let the free-running accumulator carry the phase across a dropout of up to 64
@@ -789,14 +799,18 @@ The change needs these cells in each partition:
      - 2
      - one gate each
    * - Clock, scan-enable and reset buffers
-     - up to 6
-     - the gated clock's leaves have little spare fanout under the library's limit of 8
+     - up to 15
+     - 28 new loads on each of the three nets, at the library's fanout limit of 8 four buffers a net and a parent
    * - Hold and repair buffers
-     - up to 32
-     - the delay line is a shift register from flop to flop, each stage a hold path
+     - up to 33
+     - the delay line is a shift register from flop to flop, each stage a hold path, and ``lost`` starts at the
+       ``smp_valid`` pin through ``running``, which gives ``erasure_q[0]`` the sample port's hold budget
    * - **Total**
-     - **at most 80**
+     - **at most 90**
      -
+
+The 28 flops join the partition's scan chains seven to a chain, between flops of the gated datapath clock ahead of each
+chain's lockup latch, so each chain grows by seven and no chain changes tree where it did not before.
 
 The 28 flops with their gates take about 2,000 um2, under 1% of the partition's area, so its utilization stays near
 release 1.0's 64.4%. The partition's pins, pin shapes and outline do not change, so its LEF abstract stays the same
@@ -826,7 +840,9 @@ speed extremes with dropouts of each length from 1 to 64 cycles and one of sever
 in mid-dropout with a sample or an access in the first cycle after it ends, and accesses registers while the gate is
 closed. It checks that every symbol instant that the model's accumulator steps over gives exactly one output, that
 erasures sit where the model puts them, and that detected outputs keep their values and latency. It fails on release
-1.0's RTL, which is short by the lost symbols after the first dropout.
+1.0's RTL already at the two erasures that come after reset, and short by the lost symbols after each dropout. The run
+also writes ``NOMINAL`` and ``GAIN`` while erasures drain, and has dropouts of 65, 92 and 93 cycles, at the edges of the
+drain (design review, E3).
 
 Sign-off is the ``signoff`` command at both levels, with configurations ``signoff/track_channel.toml`` and
 ``signoff/yachats_tr.toml`` for release 1.0 and ``signoff/track_channel_eco.toml`` and ``signoff/yachats_tr_eco.toml``

@@ -25,7 +25,7 @@ reason = "fill cells are removed for the new cells and laid again after routing"
 # the ECO's own targets: the cells that the plan derives for the change, and the bench's figures
 [[goal]]
 figure = "cells_added"
-max = 80
+max = 90
 
 [[goal]]
 figure = "bench_soft_per_kcycle"
