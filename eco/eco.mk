@@ -5,20 +5,20 @@
 
 ECO_SRC = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_FILES := $(shell git ls-files -- . ':!:build' ':!:eco' ':!:doc' ':!:runs' 2>/dev/null)
+ECO_FILES := $(shell git ls-files -- . ':!:build' ':!:eco' ':!:runs' 2>/dev/null)
 
 # the copy is made again when a patch or a copied file changes content
 $(eval $(call stamp_rule,eco_sources,$(ECO_PATCHES) $(ECO_FILES)))
 $(ECO_SRC)/done: $(call stamp,eco_sources)
 	@test -n "$(ECO_FILES)" || { echo "no project files listed by git"; exit 1; }
-	rm -rf $(ECO_SRC).new && mkdir -p $(ECO_SRC).new
-	tar cf - $(ECO_FILES) | tar xf - -C $(ECO_SRC).new
+	work=$(ECO_SRC).new.$$$$; rm -rf $$work && mkdir -p $$work && \
+	tar cf - $(ECO_FILES) | tar xf - -C $$work && \
 	for patch in $(ECO_PATCHES); do \
 	    echo "applying $$patch"; \
-	    patch -d $(ECO_SRC).new -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
-	done
-	cd $(ECO_SRC).new && $(PYTHON) model/generate_cases.py > generate_cases.log 2>&1 || { tail -5 generate_cases.log; exit 1; }
-	rm -rf $(ECO_SRC) && mv $(ECO_SRC).new $(ECO_SRC)
+	    patch -d $$work -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done && \
+	( cd $$work && $(PYTHON) model/generate_cases.py > generate_cases.log 2>&1 || { tail -5 generate_cases.log; exit 1; } ) && \
+	rm -rf $(ECO_SRC) && mv $$work $(ECO_SRC)
 	touch $@
 
 .PHONY: eco-sources
