@@ -190,7 +190,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
  WRITE_SETTLE = 8
  
 +# erasure case: dropouts of every length up to the gate's limit and a little past it, a few hundred samples apart
-+ERASURE_LENGTHS = tuple(range(1, 67)) + (300,)
++ERASURE_LENGTHS = tuple(range(1, 67)) + (92, 93, 300)
 +ERASURE_SPACING = (50, 110)
 +ERASURE_SERIES_START = 2000
 +ACCESS_LINES = 170
@@ -285,7 +285,7 @@ diff -ruN a/model/generate_cases.py b/model/generate_cases.py
 +                 f"{srst_gap[1]} lines at line {srst_gap[0]} and srst_n pulses in the dropout, and again at line "
 +                 f"{drst_gap[0]} with a drst_n pulse, each time with samples on every track in the first cycle "
 +                 f"after the reset. From line {ERASURE_SERIES_START} every track has dropouts of every length from 1 "
-+                 f"to 66 lines and one of 300, in an order of its own. Each track then stops for {stop_lines} "
++                 f"to 66 lines and of 92, 93 and 300, in an order of its own. Each track then stops for {stop_lines} "
 +                 f"lines in turn, in which its gate closes and the bench reads PHASE and SYMBOLS, writes GAIN, "
 +                 f"reads it back and reads PHASE again. In track 0's stop rrst_n pulses first. The tracks run "
 +                 f"without gaps for the last {DROPOUT_TAIL} lines, after which the bench checks that they are "
