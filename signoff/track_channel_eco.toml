@@ -15,12 +15,10 @@ gds = "$flow/results/ihp-sg13g2/track_channel/eco/6_final.gds"
 # netlist and logic, which the functional change alters by design (new registers, and new inputs on
 # the clock gate's enable and on soft_valid); clock_tree, which gains the delay line's 28 sinks on
 # the datapath's gated clock; base_layers, since the new cells go on the base layers for want of
-# spare cells. Fill cells are taken out where the new cells go and laid again.
+# spare cells.
 [frozen]
 start = "$flow/def/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are removed for the new cells and laid again after routing"
 
 # the ECO's own targets: the cells that the plan derives for the change, and the bench's figures
 [[goal]]
