@@ -288,6 +288,6 @@ the handoff's rate and the area were worked through and found right.
      - low
      - The ECO's cell count left out fanout buffers for 28 new loads on the clock, scan enable and reset, the hold path
        from ``smp_valid`` through ``running`` to the first stage, and how the flops join the scan chains.
-     - The plan's derivation now has up to 15 buffers and 33 hold and repair cells (at most 90), and the chains take
-       seven flops each.
+     - The plan's derivation now has up to 15 buffers and 33 hold and repair cells (at most 90), and says where the
+       flops join the scan chains.
      - Frozen check and the goal ``cells_added`` in the partition's ECO sign-off; ``check-scan``.

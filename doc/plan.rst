@@ -809,8 +809,9 @@ The change needs these cells in each partition:
      - **at most 90**
      -
 
-The 28 flops join the partition's scan chains seven to a chain, between flops of the gated datapath clock ahead of each
-chain's lockup latch, so each chain grows by seven and no chain changes tree where it did not before.
+The 28 flops join one of the partition's scan chains as one segment, between two flops of the gated datapath clock
+(the interpolator's coefficient and product registers), so no chain changes tree where it did not before. That chain
+grows from 426 to 454 flops, and the four chains stay within the 10% of each other that the scan check allows.
 
 The 28 flops with their gates take about 2,000 um2, under 1% of the partition's area, so its utilization stays near
 release 1.0's 64.4%. The partition's pins, pin shapes and outline do not change, so its LEF abstract stays the same
