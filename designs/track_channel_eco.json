@@ -47,7 +47,8 @@
     ],
     "instance": "dut.u_track0",
     "plusargs": [
-      "+test=workload +cases=build/eco/src/tests/cases"
+      "+test=workload +cases=build/eco/src/tests/cases",
+      "+test=erasures +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

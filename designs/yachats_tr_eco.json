@@ -84,7 +84,8 @@
       "+test=retime +cases=build/eco/src/tests/cases",
       "+test=early_end +cases=build/eco/src/tests/cases",
       "+test=registers +cases=build/eco/src/tests/cases",
-      "+test=scan_capture +cases=build/eco/src/tests/cases"
+      "+test=scan_capture +cases=build/eco/src/tests/cases",
+      "+test=erasures +cases=build/eco/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",
