@@ -12,6 +12,7 @@ include scripts/checks.mk
 -include flow/eco_track_channel.mk
 -include flow/eco_yachats_tr.mk
 -include scripts/eco_checks.mk
+-include tests/faults/faults.mk
 -include flow/handoff.mk
 -include scripts/hold.mk
 -include scripts/power.mk
