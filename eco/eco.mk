@@ -5,7 +5,8 @@
 
 ECO_SRC = build/eco/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_FILES := $(shell git ls-files -- . ':!:build' ':!:eco' ':!:runs' 2>/dev/null)
+ECO_FILES := $(shell git ls-files -- Makefile design.json designs flow tools constraints signoff rtl model tb tests \
+    scripts doc/plan.rst 2>/dev/null)
 
 # the copy is made again when a patch or a copied file changes content
 $(eval $(call stamp_rule,eco_sources,$(ECO_PATCHES) $(ECO_FILES)))
