@@ -41,3 +41,17 @@ eco-mutants: $(ECO_SRC)/done
 	for level in $(ECO_LEVELS); do \
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml --only coverage,mutants --out $(SIGNOFF_OUT)/$$level.mutants || exit 1; \
 	done
+
+# the routed picture of the ECO'd partition in doc/images, with the ECO's cells outlined in white
+ECO_PICTURE_CELLS = erasure* *_erasure_* hold7777
+
+.PHONY: eco-pictures
+eco-pictures: $(track_channel_WORK)/results/ihp-sg13g2/track_channel/eco/6_final.odb
+	mkdir -p build/eco/pictures
+	DEF=$(track_channel_DEF)/eco/6_final.def LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(track_channel_SYNTH_LEFS)" \
+	    IMAGE=build/eco/pictures/track_channel.png WIDTH=900 DRAW=build/eco/pictures/track_channel.draw \
+	    ECO_CELLS="$(ECO_PICTURE_CELLS)" $(VIEWER_RUN) flow/eco/eco_picture.tcl > build/eco/pictures/track_channel.log 2>&1 \
+	    || { tail -5 build/eco/pictures/track_channel.log; exit 1; }
+	grep '^outlined' build/eco/pictures/track_channel.log
+	convert build/eco/pictures/track_channel.png -fill none -stroke white -strokewidth 3 \
+	    -draw "$$(cat build/eco/pictures/track_channel.draw)" -colors 128 doc/images/track_channel_eco_routed.png
