@@ -187,3 +187,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 250,247 / 741,389
+   * - 016-partition-eco
+     - afab212
+     - track_channel
+     - SIGNOFF PASS, release 1.1's ECO on release 1.0's routed partition
+     - +0.443
+     - 0
+     - +0.127
+     - 0
+     - 0
+     - 252,238
