@@ -270,14 +270,18 @@ the handoff's rate and the area were worked through and found right.
        ones. The plan claimed they line up.
      - The plan now says that a pass lines up with the live stream only up to the segment's first dropout, and that the
        offset after each dropout is -1, 0 or +1. The engine is unchanged (C5 stays open).
-     - Bench runs compare every pass bit for bit with the model, passes over dropouts included.
+     - Bench runs compare every pass bit for bit with the model, passes over dropouts included (``speed_fast``, pass 0
+       over dropouts of 37 and 41 cycles).
    * - E3
      - low
      - A ``NOMINAL`` write during the drain reaches the advance at a drain edge, where release 1.0 took it when samples
        resumed, so the first interpolants after the next sample can differ.
      - Stated in the plan and the ports document as the rule: the advance follows ``NOMINAL`` at every edge that the
        gate passes, drain edges included.
-     - Bench run ``erasures``: ``NOMINAL`` and ``GAIN`` written while erasures drain, dropouts of 65, 92 and 93 cycles.
+     - Bench run ``erasures``: dropouts of 65, 92 and 93 cycles on every track at both speed extremes. A ``NOMINAL``
+       or ``GAIN`` write that lands in a drain is not tested: a ring write lands somewhere in a window of about 170
+       cycles, which the 28-cycle drain cannot hold, and the bench compares bit for bit only where every landing gives
+       the same outputs.
    * - E4
      - low
      - Text left from release 1.0: ``PHASE`` "advances until the gate closes", the gate "open 64 cycles", the
