@@ -154,11 +154,33 @@ The soft-output latency from ``smp_data`` to ``soft_data`` is 34 sclk cycles for
 for the second, the same on every track, which the downstream deskew relies on. It was measured on the routed netlist
 of run 014 as well as on the RTL.
 
+Erasures
+--------
+
+From release 1.1 each track gives the decoder one soft output for every symbol instant, also in a dropout. A symbol
+whose instant falls where the ADC gave no sample leaves as an erasure, ``soft_valid`` high with ``soft_data`` 0, at
+the latency that a detected symbol of that instant would have had, in symbol order among the detected outputs. A
+dropout of 40 cycles at the nominal rate, for example, gives 39 or 40 erasures in a row, and the deskew stays aligned
+after it. The decoder should take an erasure as a bit of zero reliability, which is what ``000000`` means for a
+detected output too. The two cannot be told apart at the ports, so the number of erasures in a dropout cannot be
+counted there when a detected output next to them reads ``000000``.
+
+A track that restarts after reset, after ``TRACK_OFF`` or after a dropout of more than 64 cycles steps its
+accumulator three times before its first sample reaches the interpolator, and gives an erasure for each carry there:
+after reset the first detected output comes after two erasures. A dropout of more than 64 cycles gives 64 steps'
+worth of erasures, not one for every instant of the dropout, since the datapath's clock stops after 64 cycles. The
+design plan, section Erasures, gives the rule at each dropout length.
+
+Detected outputs and erasures together are at most one a track a sclk cycle, two a dclk cycle, which the soft-output
+ports carry as before. A re-timing pass gives no erasures, and its outputs line up with the live stream only up to the
+segment's first dropout. Release 1.0's slices give no output for a lost symbol, so a chip that mixes releases must not
+deskew their tracks together across a dropout.
+
 Idle tracks
 -----------
 
-Each track stops the clock of its datapath 64 sclk cycles after its last sample and starts it again with the next
-valid sample, which is taken at the next edge and leaves with the usual latency. Dropouts and idle tracks therefore
+Each track stops the clock of its datapath 64 sclk cycles after its last sample, once the last erasure has left (up
+to 28 cycles more in release 1.1), and starts it again with the next valid sample, which is taken at the next edge and leaves with the usual latency. Dropouts and idle tracks therefore
 need nothing from the chip. After ``srst_n`` the clock stays stopped until the track's first sample. A track that the
 chip does not use can be switched off with ``TRACK_OFF``, bit 2 of the track's ``CONTROL`` register at ``0x40 + 16t``.
 The track then ignores its samples, and its datapath clock stops 64 cycles later. Register accesses work with the clock
