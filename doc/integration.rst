@@ -173,8 +173,7 @@ design plan, section Erasures, gives the rule at each dropout length.
 
 Detected outputs and erasures together are at most one a track a sclk cycle, two a dclk cycle, which the soft-output
 ports carry as before. A re-timing pass gives no erasures, and its outputs line up with the live stream only up to the
-segment's first dropout. Release 1.0's slices give no output for a lost symbol, so a chip that mixes releases must not
-deskew their tracks together across a dropout.
+segment's first dropout.
 
 Idle tracks
 -----------
