@@ -99,4 +99,5 @@ signoff: eco-sources
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-frozen-top || status=1; \
 	exit $$status

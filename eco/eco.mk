@@ -55,3 +55,15 @@ eco-pictures: $(track_channel_WORK)/results/ihp-sg13g2/track_channel/eco/6_final
 	grep '^outlined' build/eco/pictures/track_channel.log
 	convert build/eco/pictures/track_channel.png -fill none -stroke white -strokewidth 3 \
 	    -draw "$$(cat build/eco/pictures/track_channel.draw)" -colors 128 doc/images/track_channel_eco_routed.png
+
+# Stand-in for sign-off's frozen check at the top, which cannot run when the top's ECO leaves its
+# layout as it was: the ECO'd top's DEF must equal release 1.0's routed DEF byte for byte.
+.PHONY: eco-frozen-top
+eco-frozen-top:
+	@start=$(yachats_tr_DEF)/6_final.def; final=$(yachats_tr_DEF)/eco/6_final.def; \
+	test -f $$start -a -f $$final || { echo "eco-frozen-top FAIL: $$start or $$final missing"; exit 1; }; \
+	if cmp -s $$start $$final; then \
+	    echo "eco-frozen-top PASS: the ECO'd top's DEF equals release 1.0's ($$(sed -n 's/^COMPONENTS \([0-9]*\) ;/\1/p' $$final) components, 0 added)"; \
+	else \
+	    cmp $$start $$final | head -1; echo "eco-frozen-top FAIL: the ECO changed the top's layout"; exit 1; \
+	fi

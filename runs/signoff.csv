@@ -14,6 +14,21 @@ track_channel,setup_slack_ns,0.671587
 track_channel,synth_cells,14382
 track_channel,timed_endpoints,8651
 track_channel,wire_length_um,577102
+track_channel_eco,bench_latency_cycles,34
+track_channel_eco,bench_rt_pass_cycles,6176
+track_channel_eco,bench_soft_per_kcycle,990
+track_channel_eco,cell_area_um2,252238
+track_channel_eco,core_area_um2,388476
+track_channel_eco,die_area_um2,399692
+track_channel_eco,excepted_endpoints,0
+track_channel_eco,exceptions,3
+track_channel_eco,hold_slack_ns,0.126805
+track_channel_eco,period_ns,7.142
+track_channel_eco,power_mw,14.2194
+track_channel_eco,setup_slack_ns,0.443145
+track_channel_eco,synth_cells,14340
+track_channel_eco,timed_endpoints,8791
+track_channel_eco,wire_length_um,581809
 yachats_tr,bench_latency_cycles,34
 yachats_tr,bench_rt_pass_cycles,6176
 yachats_tr,bench_soft_per_kcycle,990
@@ -30,3 +45,19 @@ yachats_tr,setup_slack_ns,0.057692
 yachats_tr,synth_cells,27872
 yachats_tr,timed_endpoints,34252
 yachats_tr,wire_length_um,3.01275e+06
+yachats_tr_eco,bench_latency_cycles,34
+yachats_tr_eco,bench_rt_pass_cycles,6176
+yachats_tr_eco,bench_soft_per_kcycle,990
+yachats_tr_eco,cell_area_um2,741389
+yachats_tr_eco,core_area_um2,4.91909e+06
+yachats_tr_eco,die_area_um2,5.14088e+06
+yachats_tr_eco,excepted_endpoints,112
+yachats_tr_eco,exceptions,14
+yachats_tr_eco,hold_slack_ns,0.105523
+yachats_tr_eco,max_delays_ns,71.426
+yachats_tr_eco,period_ns,7.142
+yachats_tr_eco,power_mw,80.4678
+yachats_tr_eco,setup_slack_ns,0.057692
+yachats_tr_eco,synth_cells,27872
+yachats_tr_eco,timed_endpoints,34252
+yachats_tr_eco,wire_length_um,3.01275e+06
