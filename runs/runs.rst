@@ -197,3 +197,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 252,238
+   * - 017-top-eco
+     - adca2bf
+     - yachats_tr
+     - all sign-off checks pass but frozen and one goal, which cannot run on an unchanged top (tool rows)
+     - +0.058
+     - 0
+     - +0.106
+     - 0
+     - 0
+     - 741,389
