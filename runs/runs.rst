@@ -207,3 +207,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 741,389
+   * - 018-erasure-bench
+     - ca55f63
+     - both
+     - model, bench and checks of release 1.1 on the patched sources
+     -
+     -
+     -
+     -
+     -
+     -
