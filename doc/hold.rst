@@ -4,14 +4,20 @@ Hold report
 Hold in yachats-tr is set by its clock trees. There are seven of them in the functional mode: one sclk tree in each
 of the four partitions, the top's sclk tree, which also drives the partitions' ``clk`` pins and the SRAMs, and the
 dclk and rclk trees at the top. In scan shift all of them carry tclk. Inside each partition the datapath's registers
-sit behind a clock gate that closes 64 cycles after the last sample, and the gate is part of the partition's tree. A
-path whose launch and capture registers sit on different trees sees the whole latency difference between them as hold
-slack, so most hold cells sit where paths cross trees or meet the SRAMs, whose address and write-data pins need about a
-nanosecond of hold at the slow corner.
+sit behind a clock gate that closes 64 cycles after the last sample, or when the last erasure has left if that is
+later, and the gate is part of the partition's tree. A path whose launch and capture registers sit on different trees
+sees the whole latency difference between them as hold slack, so most hold cells sit where paths cross trees or meet
+the SRAMs, whose address and write-data pins need about a nanosecond of hold at the slow corner.
 
-Every figure below is from run 014, the signed-off layouts of both levels at their final stage. ``make hold-report``
-prints the same tables, with the run's name in each caption, into ``build/hold/hold.txt`` and, as reStructuredText,
-into ``build/hold/hold_tables.rst``. Figures that rest on the partition's timing view rather than its netlist are
+Every figure below is from release 1.1, the erasure ECO built on release 1.0's routed databases: the partition's
+layout of run 016 and the top's of run 017, each at its final stage, with the sign-off runs of those two records. The
+partition's ECO added 47 cells and ended in SIGNOFF PASS. The top's ECO changed no cell, so its layout is release
+1.0's with the new partitions inside. Its sign-off passes every check but the frozen check and the goal taken from
+it, which cannot run on a layout equal to its start, so the top of release 1.1 is not signed off by sign-off's verdict
+alone (run 017). Where the ECO changed a figure, release 1.0's figure from run 014 is given beside it.
+
+``make eco-hold-report`` prints the same tables into ``build/hold_eco/hold.txt`` and, as reStructuredText, into
+``build/hold_eco/hold_tables.rst``. Figures that rest on the partition's timing view rather than its netlist are
 marked as estimates. No figure here rests on a typical-only SRAM model, because the kit's SRAM has Liberty at all
 three corners.
 
@@ -37,7 +43,7 @@ that one of its endpoints meets:
 4. Sample and scan inputs: a start is an ``smp_*`` or ``scan_in`` port of the level.
 5. The rest, split into the partitions' outputs into top registers, other ports, and paths inside one tree.
 
-.. list-table:: Hold and delay cells by cause (run 014, track_channel 6_final, yachats_tr 6_final)
+.. list-table:: Hold and delay cells by cause (runs 016 and 017, track_channel 6_final, yachats_tr 6_final)
    :header-rows: 1
 
    * - Cause
@@ -69,16 +75,16 @@ that one of its endpoints meets:
      - 655
      - 0.09%
    * - sample and scan inputs
-     - 53
-     - 760
-     - 0.30%
+     - 54
+     - 777
+     - 0.31%
      - 0
      - 0
      - 0.00%
    * - the rest: partition outputs into top registers
      - 99
      - 719
-     - 0.29%
+     - 0.28%
      - 92
      - 1,063
      - 0.14%
@@ -97,25 +103,25 @@ that one of its endpoints meets:
      - 1,301
      - 0.18%
    * - all hold and delay cells
-     - 186
-     - 1,878
+     - 187
+     - 1,894
      - 0.75%
      - 1173
      - 13,354
      - 1.81%
    * - budget, 8% of standard-cell area
      - 
-     - 20,016
+     - 20,175
      - 8%
      - 
      - 59,084
      - 8%
 
-The standard-cell area is 250,199 um2 in the partition and 738,548 um2 at the top. Both levels stay far inside the
-budget. The whole slice, with its four partitions, carries 20,866 um2 of hold cells, 1.20% of its 1,739,342 um2 of
-standard cells.
+The standard-cell area is 252,189 um2 in the partition (250,199 um2 in release 1.0) and 738,548 um2 at the top. Both
+levels stay far inside the budget. The whole slice, with its four partitions, carries 20,931 um2 of hold cells, 1.20%
+of its 1,747,303 um2 of standard cells.
 
-In the partition, the 53 cells on the sample and scan inputs are the ones its constraints ask for, since those inputs
+In the partition, the 54 cells on the sample and scan inputs are the ones its constraints ask for, since those inputs
 may change ahead of the partition's clock edge by as much as the top's latency to ``clk`` (1.2 ns at the slow corner).
 ``smp_valid`` also opens the datapath clock gate in the cycle it arrives, so some of these cells sit on its way to the
 gate, the idle counter and the phase accumulator. The 34 cells on other ports are on the register bus from the top
@@ -126,6 +132,15 @@ cells), the register read data (``sts_rdata``, 31) and the soft output (5). The 
 between the registers on the free clock (the register block, the gate's idle counter and the soft output register) and
 the gated datapath.
 
+The ECO added one of the 54, ``hold7777``, an ``sg13g2_dlygate4sd3_1`` of 16.3 um2 on ``lost`` in front of the first
+stage of the erasure delay line. Its path runs from the advance register (``u_loop.adv[15]``) through the
+accumulator's carry to ``erasure_q[0]/D``. ``lost`` also reads ``smp_valid`` through ``running``, so the sample port is
+one of the cell's starts and the cell is counted under sample and scan inputs. This is the path that gives the first
+stage the sample port's hold budget. It had -0.069 ns at the fast corner before the repair (run 016), and sign-off now
+gives it +0.170 ns. The other 27 stages are a shift register from flop to flop on one tree and needed no hold cell, so
+the ECO used one of the 33 hold and repair cells that the plan allowed for. Every other hold cell of the partition is
+release 1.0's, unchanged.
+
 At the top, the SRAMs take most cells. Their pins need 0.94 to 1.11 ns of hold at the slow corner, and the planned
 delay chains on each track's address and write-data buses carry the bulk of it. This came to 487 cells and 6,789 um2
 against the 300 cells and 5,000 um2 that the plan estimated. The handoff's 149 cells are mostly on the pair registers
@@ -134,7 +149,8 @@ register. The 155 cells on paths inside one tree are nearly all on scan connecti
 checkpoint, segment and read registers, which sit behind different clock gates of the top's tree. The 89 crossings
 timed in shift are mostly between the ring node on rclk and the register bridge on sclk. The partitions' buffer taps
 into the buffer writers' pack registers take 92 cells, and the other ports are mostly the soft and re-timing outputs
-to the decoder and the priors and ring inputs.
+to the decoder and the priors and ring inputs. The top's ECO timed the new partition views and found nothing to
+repair, so these 1,173 cells are exactly those of run 014.
 
 Worst hold slack
 ----------------
@@ -143,7 +159,7 @@ Sign-off times each level alone, the top with the partitions by their timing vie
 of the partitions' share. The flat check times both levels together on the netlists and parasitics that sign-off
 wrote, one corner per session, with the partitions' own trees included.
 
-.. list-table:: Worst hold slack in ns (run 014)
+.. list-table:: Worst hold slack in ns (runs 016 and 017)
    :header-rows: 1
 
    * - Level
@@ -156,10 +172,10 @@ wrote, one corner per session, with the partitions' own trees included.
      - shift fast
    * - Partition
      - sign-off
-     - +0.355
+     - +0.356
      - +0.215
      - +0.127
-     - +0.355
+     - +0.356
      - +0.215
      - +0.127
    * - Top, partitions by their timing views (estimate)
@@ -184,9 +200,14 @@ inputs, most of them on the scan connections among the buffer writers' checkpoin
 checkpoint register of track 1 into the scan input of the engine's advance register
 (``g_checkpoint[10].checkpoint_q[25]`` to ``u_engine.u_timing_loop.adv[0]``) at +0.106 ns. At the slow and typical
 corners the worst path is a buffer writer's write data into an SRAM (``g_track[0].u_writer.pack_q[25]`` to bank 1's
-``A_DIN[25]``), at +0.195 ns slow. The flat check finds the same paths within 2 ps. In the partition the worst paths at
-the fast corner run from the buffer tap's registers into the chains' lockup latches (+0.127 ns), followed by
-``smp_valid`` into the phase accumulator and the input valid register (+0.142 ns).
+``A_DIN[25]``), at +0.195 ns slow. The flat check finds the same paths within 2 ps. These are run 014's figures and
+paths, because the top's layout is unchanged and none of these paths enters a partition.
+
+In the partition the worst paths at the fast corner still run from the buffer tap's registers into the chains' lockup
+latches (+0.127 ns). They are followed by a scan connection in the detector (+0.147 ns) and by ``smp_valid`` into the
+input valid register (+0.148 ns) and the phase accumulator (+0.149 ns, +0.142 ns in run 014). The ECO's paths come
+later: ``smp_valid`` into ``erasure_q[0]`` at +0.170 ns and the delay line's own stages from +0.171 ns. At the slow
+corner the partition's worst hold is +0.356 ns, against +0.355 ns in run 014.
 
 Clock latencies
 ---------------
@@ -195,7 +216,7 @@ Arrivals are taken midway between a sink's early and late arrival, so that the d
 partitions' ``clk`` pins are read at the first cell inside. Clock gates, the partitions' datapath gates included, are
 part of their trees, not sinks.
 
-.. list-table:: Clock arrival in ns, shortest / mean / longest, flat (run 014)
+.. list-table:: Clock arrival in ns, shortest / mean / longest, flat (runs 016 and 017)
    :header-rows: 1
 
    * - Sinks
@@ -219,9 +240,9 @@ part of their trees, not sinks.
      - 0.525 / 0.525 / 0.525
      - 
    * - sclk, u_track0 registers
-     - 2.421 / 2.469 / 2.493
-     - 1.520 / 1.572 / 1.592
-     - 1.018 / 1.071 / 1.087
+     - 2.425 / 2.471 / 2.511
+     - 1.523 / 1.574 / 1.598
+     - 1.019 / 1.071 / 1.088
      - 5.1
    * - sclk, u_track1 clk pin
      - 1.193 / 1.193 / 1.193
@@ -229,9 +250,9 @@ part of their trees, not sinks.
      - 0.524 / 0.524 / 0.524
      - 
    * - sclk, u_track1 registers
-     - 2.421 / 2.469 / 2.493
-     - 1.520 / 1.572 / 1.591
-     - 1.017 / 1.070 / 1.086
+     - 2.426 / 2.472 / 2.511
+     - 1.522 / 1.573 / 1.598
+     - 1.018 / 1.070 / 1.086
      - 5.1
    * - sclk, u_track2 clk pin
      - 1.207 / 1.207 / 1.207
@@ -239,9 +260,9 @@ part of their trees, not sinks.
      - 0.534 / 0.534 / 0.534
      - 
    * - sclk, u_track2 registers
-     - 2.435 / 2.483 / 2.507
-     - 1.531 / 1.583 / 1.603
-     - 1.026 / 1.079 / 1.095
+     - 2.439 / 2.485 / 2.525
+     - 1.534 / 1.585 / 1.609
+     - 1.028 / 1.080 / 1.096
      - 5.1
    * - sclk, u_track3 clk pin
      - 1.199 / 1.199 / 1.199
@@ -249,9 +270,9 @@ part of their trees, not sinks.
      - 0.527 / 0.527 / 0.527
      - 
    * - sclk, u_track3 registers
-     - 2.428 / 2.476 / 2.499
-     - 1.524 / 1.576 / 1.596
-     - 1.020 / 1.073 / 1.089
+     - 2.432 / 2.478 / 2.518
+     - 1.526 / 1.577 / 1.602
+     - 1.021 / 1.073 / 1.089
      - 5.1
    * - dclk registers
      - 2.342 / 2.361 / 2.374
@@ -264,16 +285,17 @@ part of their trees, not sinks.
      - 1.345 / 1.348 / 1.351
      - 5.1
    * - tclk, every register (shift)
-     - 2.025 / 2.544 / 2.767
-     - 1.265 / 1.619 / 1.860
-     - 0.857 / 1.104 / 1.346
+     - 2.025 / 2.545 / 2.767
+     - 1.265 / 1.620 / 1.860
+     - 0.857 / 1.105 / 1.346
      - 5.1
 
 Every insertion delay is within the specification's 5.1 ns. The four partitions' register means lie within 0.014 ns
 of one another. ``u_track2`` is the latest, because the top's tree reaches its ``clk`` pin up to 0.014 ns after the
-others'.
+others'. Each partition now has 1,730 sinks on sclk, the 1,702 of release 1.0 and the 28 stages of ``erasure_q``.
+The top's registers, SRAM clock pins, ``clk`` pins, dclk and rclk arrive exactly as in run 014.
 
-.. list-table:: Skew and alignment in ns, flat (run 014)
+.. list-table:: Skew and alignment in ns, flat (runs 016 and 017)
    :header-rows: 1
 
    * - Figure
@@ -282,34 +304,34 @@ others'.
      - Fast
      - Limit
    * - u_track0 skew
-     - 0.072
-     - 0.072
+     - 0.086
+     - 0.075
      - 0.069
      - 0.5
    * - u_track1 skew
-     - 0.072
-     - 0.071
-     - 0.069
+     - 0.085
+     - 0.076
+     - 0.068
      - 0.5
    * - u_track2 skew
-     - 0.072
-     - 0.072
-     - 0.069
+     - 0.086
+     - 0.075
+     - 0.068
      - 0.5
    * - u_track3 skew
-     - 0.071
-     - 0.072
-     - 0.069
+     - 0.086
+     - 0.076
+     - 0.068
      - 0.5
    * - partition's own tree, clk pin to registers (mean)
-     - 1.276 to 1.277
-     - 0.807 to 0.807
-     - 0.545 to 0.546
+     - 1.278 to 1.279
+     - 0.808 to 0.809
+     - 0.546 to 0.546
      - 
    * - partition registers less top registers (means)
-     - +0.059 to +0.073
-     - +0.032 to +0.043
-     - +0.024 to +0.033
+     - +0.061 to +0.075
+     - +0.033 to +0.045
+     - +0.024 to +0.034
      - 
    * - SRAM clock pins less top registers (means)
      - -0.445
@@ -322,8 +344,8 @@ others'.
      - 0.488
      - 0.8
    * - dclk less sclk, sclk to dclk endpoints
-     - -0.137 to +0.046
-     - -0.054 to +0.031
+     - -0.139 to +0.046
+     - -0.055 to +0.031
      - -0.019 to +0.035
      - 0.3
    * - sclk less dclk, dclk to sclk endpoints
@@ -333,30 +355,49 @@ others'.
      - 0.3
 
 The partition's own tree takes 1.28 ns at the slow corner, and the top's tree reaches its ``clk`` pin about that much
-earlier than the top's registers, as planned. The partitions' registers then come 0.059 to 0.073 ns after the top's
-at the slow corner and 0.024 to 0.033 ns after them at the fast corner. The two trees track across corners, because
-the top's tree uses repeaters of the same kinds. The SRAM clock pins are advanced 0.445 ns at the slow corner, against
-the 0.5 ns planned.
+earlier than the top's registers, as planned. The partitions' registers then come 0.061 to 0.075 ns after the top's
+at the slow corner and 0.024 to 0.034 ns after them at the fast corner (0.059 to 0.073 ns and 0.024 to 0.033 ns in
+run 014). The two trees track across corners, because the top's tree uses repeaters of the same kinds. The SRAM clock
+pins are advanced 0.445 ns at the slow corner, against the 0.5 ns planned.
+
+The ECO hung the 28 new flops on four new leaves of the datapath's gated clock, one on each of four branches near them
+(run 016). The partition's skew rose from 0.072 to 0.085 ns at the slow corner in the partition's own check, whose
+sinks now arrive at 1.233 to 1.319 ns against 1.229 to 1.301 ns in release 1.0. The flat figure is 0.085 to 0.086 ns
+on the four tracks, against the specification's 0.5 ns.
+
+The partition's slow timing view, by which the top's sign-off and the top's ECO time the partitions, gives its clock
+latency as the midpoint of its shortest and longest clock paths. That figure follows the latest sinks, so it moved
+from 1.278 to 1.289 ns (shortest 1.246 ns against 1.242 ns, longest 1.332 ns against 1.314 ns), while the flat mean
+over every register went from 1.276 to 1.277 ns in run 014 to 1.278 to 1.279 ns. The 11 ps are inside the 0.05 ns
+that the top's tree allows (run 017), and the top's tree is release 1.0's. The alignment rows above use the
+partitions' netlists rather than the view, and changed only in the third decimal.
 
 The sclk skew over every sink is 0.742 ns at the slow corner, from the earliest SRAM clock pin (1.923 ns) to the
-latest top register (2.665 ns). Routing leaves some of the top's sinks late, and the flow's routed skew step pulls them
-in by taking larger sizes for the buffers ahead of them. On the first top layout of run 014, routed before that step
-was added, the same figure was 0.892 ns, over the 0.8 ns limit.
+latest top register (2.665 ns). It is unchanged, because the partitions' latest registers (2.525 ns) still come well
+before the top's. Routing leaves some of the top's sinks late, and the flow's routed skew step pulls them in by taking
+larger sizes for the buffers ahead of them. This is release 1.0's history, which the ECO left alone: on the first top
+layout of run 014, routed before that step was added, the same figure was 0.892 ns, over the 0.8 ns limit.
 
 Latencies in simulation
 -----------------------
 
 A testbench of its own measures the latencies at the ports on the RTL and on both levels' routed netlists, which run
-from X with the kit's cell and SRAM models and no timing. It drives four lanes (the top's four tracks, or four copies
-of the partition) with the same samples, track 0's of the workload case, all valid. In each of eight rounds, started
-from reset, one lane is the reference, two lanes each miss one sample (launched at sclk edges of opposite dclk
-phase), and the fourth takes one sample with bits 6 and 5 inverted.
+from X with the kit's cell and SRAM models and no timing. For release 1.1 it runs in the patched copy of the project,
+on the patched RTL and on the netlists of runs 016 and 017. It drives four lanes (the top's four tracks, or four
+copies of the partition) with the same samples, track 0's of the workload case, all valid. In each of eight rounds,
+started from reset, one lane is the reference, two lanes each miss one sample (launched at sclk edges of opposite
+dclk phase), and the fourth takes one sample with bits 6 and 5 inverted.
 
-* A missed sample shows first as a missing output where the reference has one. The cycles from the edge that
-  launched it to the edge that presents that output are the pin-to-pin latency. The check requires the same figure on
-  every track for each output of a pair. Because the phase accumulator runs on through a missed sample, about one
-  missed sample in a hundred ends no symbol and loses no output. The bench then tries the round again two cycles
-  later, as it did in round 7 of run 014.
+* The accumulator runs on through a missed sample, so the symbol it would have given leaves as an erasure (a valid
+  output of ``000000``) where the reference has a detected output that is not zero. The cycles from the edge that
+  launched the sample to the edge that presents the erasure are the pin-to-pin latency. The check requires the same
+  figure on every track for each output of a pair. About one missed sample in a hundred ends no symbol and gives no
+  erasure, and an erasure beside a reference output that itself reads zero cannot be seen. The bench then tries the
+  round again two cycles later, as it did in round 7 of both levels here and of run 014.
+* From reset the accumulator carries twice before the first sample reaches ``x0``, so the first two outputs of every
+  lane after each restart are erasures. The bench requires both to read zero and each to leave at the latency of its
+  own instant, which is two and one cycles before the first sample's. All 64 of them (two a lane in each round)
+  were in place on the RTL and the netlists at both levels.
 * The disturbed sample reaches the buffer tap (``buf_data``) 4 cycles after launch, so it is the interpolator's
   ``x0`` 3 cycles after launch and its interpolant is registered 3 cycles later. The tap also shows ``integ`` one
   cycle and the phase accumulator two cycles after a correction is registered, and that correction reaches an
@@ -366,7 +407,7 @@ phase), and the fourth takes one sample with bits 6 and 5 inverted.
   dclk edge that first shows ``prior_ready`` high to the one with the last ``rt_valid``, as the top-level testbench
   counts it.
 
-.. list-table:: Latency at the ports in simulation (run 014 netlists)
+.. list-table:: Latency at the ports in simulation (runs 016 and 017 netlists)
    :header-rows: 1
 
    * - Figure
@@ -394,18 +435,21 @@ phase), and the fourth takes one sample with bits 6 and 5 inverted.
      - 6176
      - 6176
 
-The latencies match the design plan on every track and at both levels: 34 cycles for the first output of a pair
-against the specification's 36 at most, 33 for the second, and 32 in the partition alone. The re-timing pass took
-6,176 cycles against the 6,200 allowed.
+The latencies match the design plan on every track and at both levels, and are those of release 1.0: 34 cycles for the
+first output of a pair against the specification's 36 at most, 33 for the second, and 32 in the partition alone. An
+erasure leaves at the latency that a detected output of its instant would have had, both after a missed sample and
+after a restart. The bench fails on release 1.0's RTL, which gives no erasure (run 018). The re-timing pass took
+6,176 cycles against the 6,200 allowed. The engine makes no erasures, so its pass is release 1.0's.
 
 The timing loop is 15 cycles by construction in the plan, and at the ports we measured 9 to 17. The eight rounds gave
-13, 16, 16, 15, 9, 14, 14 and 17 cycles, the same on the RTL and the routed netlists at both levels. An answer under
-15 cycles comes through revised decisions. The disturbed interpolant can change the survivor of state 0 as soon as it
-enters the add-compare-select, and with it the decisions at position 8 of earlier symbols and their timing errors.
-An answer over 15 cycles comes when the disturbed interpolant's neighbouring level is zero. The timing error weights
-an interpolant by the decision before it, so its own error then carries none of the disturbance, which reaches the
-loop through the next error instead. The bench reports the longest answer as the loop's delay and checks it against
-the 18-cycle limit, which holds.
+13, 16, 16, 15, 9, 14, 14 and 17 cycles, the same on the RTL and the routed netlists at both levels, and the same as
+in run 014, since erasures never enter the detector, the error detectors or the loop filter. An answer under 15 cycles
+comes through revised decisions. The disturbed interpolant can change the survivor of state 0 as soon as it enters
+the add-compare-select, and with it the decisions at position 8 of earlier symbols and their timing errors. An answer
+over 15 cycles comes when the disturbed interpolant's neighbouring level is zero. The timing error weights an
+interpolant by the decision before it, so its own error then carries none of the disturbance, which reaches the loop
+through the next error instead. The bench reports the longest answer as the loop's delay and checks it against the
+18-cycle limit, which holds.
 
 Making the report
 -----------------
@@ -441,6 +485,19 @@ logs, one for each mode and corner) and ``HOLD_FLAT_ENVIRONMENT`` (the netlists 
 load, by default those that the layout check writes from each level's saved stage). The hold cells come from each
 level's latest saved stage, as the other checks take it, or from the stage named in ``CHECK_STAGE_LEVEL``.
 
+``make eco-hold-report`` makes release 1.1's report. It runs the same steps in the patched copy, with its latency
+bench, on the ECO'd layouts and the sign-off folders ``build/signoff/track_channel_eco`` and
+``build/signoff/yachats_tr_eco``, after bringing the flat timing check of those folders up to date, and writes into
+``build/hold_eco``. The newest run record (run 018) is the bench's, not a layout's, so the runs are named on the
+command line:
+
+.. code-block:: text
+
+    make eco-hold-report HOLD_RUN="016 and 017"
+
+The report's verdict line takes each sign-off report as it stands, so it reads FAIL for the top, for the two checks
+that run 017 explains.
+
 What is not covered
 -------------------
 
@@ -448,14 +505,19 @@ What is not covered
 * The clock tables come from the layout tool's extraction of the saved stages, and the flat slack from sign-off's. On
   the top the flow reads hold at the slow corner up to 44 ps better than sign-off (runs 011 and 014). At the fast
   corner, where hold binds, the two agree within 4 ps.
-* The routed ECO repairs hold with a margin of 0.05 ns, in the shift mode, whose crossings between trees the
-  functional mode does not time. That margin covers the few picoseconds by which the flow's hold can read better than
-  sign-off's at the fast corner and the 44 ps at the slow corner, where the slack is larger anyway.
+* The routed ECO of release 1.0 repairs hold with a margin of 0.05 ns, in the shift mode, whose crossings between trees
+  the functional mode does not time. That margin covers the few picoseconds by which the flow's hold can read better
+  than sign-off's at the fast corner and the 44 ps at the slow corner, where the slack is larger anyway. Release 1.1's
+  ECOs repair with the same margin: the partition's in both modes on its extracted wires at the slow and fast corners,
+  the top's wherever the margin is missed, which it was nowhere.
 * The skew step works at the slow corner only and stops when no buffer ahead of a late sink can grow. In run 014 it
-  stopped with 103 sinks still more than 0.7 ns after the earliest by their late arrival. The flat skew is within its
-  0.8 ns limit at every corner, but the step itself does not guarantee it.
+  stopped with 103 sinks still more than 0.7 ns after the earliest by their late arrival, and the top's ECO left that
+  tree as it was. The flat skew is within its 0.8 ns limit at every corner, but the step itself does not guarantee it.
 * The cause of a cell follows its logic through at most 400 nets each way, and the report does not say when a walk
   reaches that bound.
 * The report gives the worst hold slack of each level, not of each cause.
 * The latency bench runs without timing, so it shows the cycles of the design and not its timing margins, which
-  the slack tables cover.
+  the slack tables cover. It writes no register, and its erasures are those of single missed samples and of restarts.
+  Longer dropouts are covered by the top-level testbench's run ``erasures`` (run 018).
+* A ``NOMINAL`` or ``GAIN`` write that lands while erasures drain is not tested, because a ring write lands somewhere
+  in a window of about 170 cycles, which the 28-cycle drain cannot hold (design review, E3).
