@@ -93,7 +93,8 @@ signoff-1.0: $(SIGNOFF_INPUTS)
 	exit $$status
 
 # release 1.1: release 1.0's levels rebuilt, the ECO of each on its routed database, a whole
-# sign-off of each ECO'd level (the partition first), then the own checks on them
+# sign-off of each ECO'd level (the partition first), then the own checks on them and the flow's own
+# equivalence proof of each ECO'd netlist against the patched RTL
 .PHONY: signoff
 signoff: eco-sources
 	$(MAKE) --no-print-directory eco-track_channel
@@ -104,4 +105,7 @@ signoff: eco-sources
 	done; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(MAKE) --no-print-directory eco-frozen-top || status=1; \
+	for level in $(LEVELS); do \
+	    $(MAKE) --no-print-directory eco-equivalence-$$level || status=1; \
+	done; \
 	exit $$status

@@ -124,7 +124,8 @@ $(yachats_tr_ECO_REPORTS)/eco.txt: $(yachats_tr_ECO_RESULTS)/6_final.odb
 	mv $@.new $@
 
 .PHONY: eco-yachats_tr
-eco-yachats_tr: $(yachats_tr_ECO_REPORTS)/eco.txt $(yachats_tr_ECO_RESULTS)/6_final.gds $(yachats_tr_ECO_DEF)/6_final.def
+eco-yachats_tr: $(yachats_tr_ECO_REPORTS)/eco.txt $(yachats_tr_ECO_RESULTS)/6_final.gds $(yachats_tr_ECO_DEF)/6_final.def \
+    $(yachats_tr_ECO_SYNTH)/netlist.v
 
 # the ECO'd top's netlist against the patched RTL, partitions and SRAMs compared at their pins
 yachats_tr_ECO_EQUIVALENCE = $(yachats_tr_WORK)/equivalence_eco
