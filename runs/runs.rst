@@ -217,3 +217,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      -
      -
      -
+   * - 019-release-attempt
+     - ca55f63
+     - both
+     - failed: the top's sign-off and check-reset lacked the patched top's synthesis
+     - +0.443 / +0.058
+     - 0
+     - +0.127 / +0.106
+     - 0
+     - 0
+     - 252,238 / 741,389
