@@ -14,7 +14,9 @@ layout of run 016 and the top's of run 017, each at its final stage, with the si
 partition's ECO added 47 cells and ended in SIGNOFF PASS. The top's ECO changed no cell, so its layout is release
 1.0's with the new partitions inside. Its sign-off passes every check but the frozen check and the goal taken from
 it, which cannot run on a layout equal to its start, so the top of release 1.1 is not signed off by sign-off's verdict
-alone (run 017). Where the ECO changed a figure, release 1.0's figure from run 014 is given beside it.
+alone (runs 017 and 020). Where the ECO changed a figure, release 1.0's figure from run 014 is given beside it. The
+release run 020 rebuilt both layouts equal to those of runs 016 and 017, and ``make eco-hold-report`` there gave the
+same tables.
 
 ``make eco-hold-report`` prints the same tables into ``build/hold_eco/hold.txt`` and, as reStructuredText, into
 ``build/hold_eco/hold_tables.rst``. Figures that rest on the partition's timing view rather than its netlist are
@@ -495,8 +497,8 @@ command line:
 
     make eco-hold-report HOLD_RUN="016 and 017"
 
-The report's verdict line takes each sign-off report as it stands, so it reads FAIL for the top, for the two checks
-that run 017 explains.
+The report's verdict line takes each sign-off report as it stands. It read FAIL for the top after run 017, whose run
+had no pending rows yet for the two checks that it explains, and reads OPEN after the release run 020.
 
 What is not covered
 -------------------
