@@ -227,3 +227,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 252,238 / 741,389
+   * - 020-release-1.1
+     - aa581a1
+     - both
+     - release 1.1 from a clean clone: partition SIGNOFF PASS, top SIGNOFF OPEN (two tool rows)
+     - +0.443 / +0.058
+     - 0
+     - +0.127 / +0.106
+     - 0
+     - 0
+     - 252,238 / 741,389
