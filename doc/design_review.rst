@@ -175,9 +175,10 @@ accepted. The findings C1 to C14 follow.
    * - C4
      - should clarify
      - Symbols lost in a dropout are neither output nor counted, so the decoder cannot tell how many were lost.
-     - Unchanged from the first design, which also emitted nothing for a dropout. An erasure output would change the
-       interface to the decoder and is left open.
-     - None. Open.
+     - Unchanged from the first design, which also emitted nothing for a dropout. Release 1.1 closes it: every lost
+       symbol that the accumulator steps over leaves as an erasure (see the review of the erasure change below).
+       Lost symbols are still not counted in ``SYMBOLS``.
+     - Bench run ``erasures`` (run 018).
    * - C5
      - must fix
      - The engine reads the buffer without the dropouts, so its accumulator still sees a phase jump at each one.
