@@ -9,6 +9,7 @@ LEVELS = track_channel yachats_tr
 include flow/flow.mk
 include scripts/checks.mk
 -include eco/eco.mk
+-include eco/eco12.mk
 -include flow/eco_track_channel.mk
 -include flow/eco_yachats_tr.mk
 -include scripts/eco_checks.mk

@@ -271,8 +271,8 @@ Top registers
      - ``TRACK_STATE``
      - read
      - 0
-     - bit 0 frozen, bit 1 queued, bit 2 its pass is running, bit 3 freeze pending, bits 11:8 real samples in the
-       segment's last word (1 to 8)
+     - bit 0 frozen, bit 1 queued, bit 2 its pass is running, bit 3 freeze pending, bits 11:8 real bytes (samples and
+       dropout markers) in the segment's last word (1 to 8)
    * - 0x11 + 8t
      - ``SEG_WORDS``
      - read
@@ -298,6 +298,12 @@ Top registers
      - read
      - 0
      - valid words in the buffer now (0 to 768)
+   * - 0x16 + 8t
+     - ``SEG_VALID``
+     - read
+     - 0
+     - valid soft outputs of the track since ``srst_n``, erasures included, that came before the segment's first
+       sample (16 bits, wrapping), latched at the freeze
 
 ``RT_STATUS`` bits 7:5 count the requests accepted and not yet started, so the running pass is not among them.
 ``TRACK_STATE`` bit 3 is set from a request's acceptance to the track's freeze. The segment registers and
@@ -310,7 +316,15 @@ taken into the output packer, so after an early end it may count one output that
 Sample indices count the valid samples of the track since ``srst_n`` (16 bits, wrapping). Symbol numbers count the
 track's interpolants since ``srst_n`` (16 bits, wrapping), so the live soft output of symbol number S is the (S+1)-th
 detected soft output of that track after reset, which is the (S+1+E)-th valid soft output when E erasures came before
-it. A re-timing pass makes no erasures: its k-th output lines up with the k-th detected output of the segment.
+it. A re-timing pass gives the segment's outputs in the same order as the live stream, erasures included: its k-th
+output stands for the live output numbered ``SEG_VALID`` + k among the track's valid soft outputs since ``srst_n``
+(from 1, modulo 2^16), and its k-th prior goes with that output. An erasure of a pass is ``000000`` and takes and
+discards one prior. The outputs line up as long as the engine's loop stays within half a symbol of the live loop's.
+In release 1.1 a pass made no erasures and lined up with the live stream only up to the segment's first dropout.
+
+The buffer stores samples clamped to -127..127, so a pass reads a sample of -128 as -127. ``SEG_VALID`` counts the
+outputs that left the track's partition, so a decoder that was in reset (``drst_n``) while some left must allow for
+the ones it did not receive.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -433,8 +447,9 @@ Where requests meet
    * - Samples while a track is frozen
      - The live channel runs on; the buffer records nothing until the pass ends.
    * - A request while the track's pack register is partly full and no more samples come
-     - After 64 cycles the word is padded with zeros and written, the track freezes, and ``TRACK_STATE`` bits 11:8 give
-       the real samples of that word; the pass stops after them.
+     - The dropout's first 64 cycles record markers, which may fill the word, and the track then freezes at that word's
+       end. Otherwise, after 64 cycles without a byte the word is padded with zeros and written, the track freezes, and
+       ``TRACK_STATE`` bits 11:8 give the real bytes of that word; the pass stops after them.
 
 Resets
 ------

@@ -8,10 +8,14 @@ sample buffer, adding the decoder's priors to its branch metrics. The design is 
 copies of the partition ``track_channel`` under the top ``yachats_tr``, which holds the sample buffers (12 SRAMs), the
 re-timing engine, the handoff to dclk and the register ring.
 
-This document describes release 1.1. It differs from release 1.0 in one point: a symbol instant that falls in a dropout
-now leaves the track as an erasure, a valid soft output of zero, so that the decoder receives one output for every
-symbol instant at a fixed latency (see Erasures). In release 1.0 such a symbol gave no output at all. Release 1.1 is
-built as a functional ECO on release 1.0's routed databases (see Release 1.1 as an ECO).
+This document describes release 1.2. Since release 1.1, a symbol instant that falls in a dropout leaves the track as
+an erasure, a valid soft output of zero, so that the decoder receives one output for every symbol instant at a fixed
+latency (see Erasures). In release 1.0 such a symbol gave no output at all. Release 1.2 makes a re-timing pass give the
+same sequence: the buffer marks each dropout, and the engine replays the live accumulator's steps through it, so the
+k-th output of a pass stands for the k-th valid soft output of the live stream in that segment (see Sample buffer and
+Re-timing engine). In release 1.1 a pass skipped the dropouts and lined up with the live stream only up to the
+segment's first one. Release 1.1 is built as a functional ECO on release 1.0's routed databases, and release 1.2 as a
+functional ECO of the top on release 1.1's routed top (see Release 1.1 as an ECO and Release 1.2 as an ECO).
 
 This document is the specification. What is seen at the ports and registers, and the outcome wherever requests meet,
 is given in the ports and registers document. Review findings and the tests that cover them are in the design review.
@@ -396,17 +400,10 @@ erasure.
 
 **Throughput figure.** The bench's ``FIGURE soft_per_kcycle`` counts detected outputs only, as in release 1.0.
 
-**A re-timing pass over a dropout.** The buffer holds only valid samples, and the engine's accumulator steps only on
-them, so a pass makes no erasures. For a segment that spans a dropout, the live channel sent the segment's detected
-outputs with one erasure for each lost symbol between them, while the pass gives outputs for detected symbols only.
-Up to the segment's first dropout the pass's k-th output stands for the same symbol as the live channel's k-th
-output of the segment. After a dropout the two no longer line up. The live stream carries an erasure for each lost
-symbol, which the pass lacks, and the engine's accumulator, which did not run through the dropout, is left a fraction
-of a symbol away from the live one's (design review, C5). Where that fraction is above one half, the engine's loop
-settles on the neighbouring symbol instant, so after each dropout the pass's count is offset from the live channel's
-detected count by -1, 0 or +1, which neither side knows in advance (design review, E2). For example, a dropout of 40
-cycles at the nominal advance leaves the engine 0.6 symbol behind. The decoder can therefore match a pass with the
-live stream only up to the segment's first dropout. The engine's pass itself is as in release 1.0.
+**A re-timing pass over a dropout.** The buffer records one marker for each step that the accumulator takes without a
+sample, and the engine steps its own accumulator at each marker, so a pass makes erasures where its accumulator
+carries in those steps, as the live channel does (see Sample buffer and Re-timing engine). In release 1.1 the buffer
+held only samples and a pass made no erasures.
 
 Datapath clock gate
 ~~~~~~~~~~~~~~~~~~~
@@ -549,29 +546,59 @@ Top
 Sample buffer
 ~~~~~~~~~~~~~
 
-Each track has a buffer writer and three SRAMs, 768 words of eight samples (6,144 samples). The writer packs the valid
-``buf_data`` samples of its track into a 64-bit word, the first sample in bits 7:0, and writes the word when it holds
-eight. Words go to the write pointer ``wp`` (0 to 767, SRAM ``wp / 256`` of the track's three, address ``wp mod 256``),
-which then advances and wraps. The writer counts the valid words ``words`` (saturating at 768) and keeps a free-running
-16-bit index of valid samples ``sample_index``.
+Each track has a buffer writer and three SRAMs, 768 words of eight bytes (6,144 bytes). A byte is either a sample or
+a dropout marker. The writer packs the bytes of its track into a 64-bit word, the first byte in bits 7:0, and writes the
+word when it holds eight. Words go to the write pointer ``wp`` (0 to 767, SRAM ``wp / 256`` of the track's three,
+address ``wp mod 256``), which then advances and wraps. The writer counts the valid words ``words`` (saturating at
+768) and keeps a free-running 16-bit index of valid samples ``sample_index``.
 
-**Checkpoints.** When a word is started at a pointer that is a multiple of 64, the writer saves the loop state that came
-with the word's first sample (``lp_phase``, ``lp_integ``, ``lp_symbol``) and that sample's index. There are twelve
-checkpoints a track. A pass starts at the oldest checkpoint whose word is still among the valid words, so that the
-engine starts in phase with the live channel and each prior meets its own symbol. At most 63 of the oldest words are
-left out in steady running. None is left out soon after a reset or a resume, because the writer then starts again at
-pointer 0, which is a checkpoint.
+**Samples and markers.** The writer stores each valid ``buf_data`` sample clamped to -127..127, so a sample of -128
+is stored as -127, and the code 0x80 is free to mark a dropout. A 7-bit counter ``gap`` is cleared by each valid
+sample, counts the cycles without one, and stops at 64 (its reset value). In a cycle without a sample in which
+``gap`` is below 64, and once the track holds a sample since it last resumed, the writer records a marker. A dropout
+of L cycles therefore gives exactly min(L, 64) markers, one for each step that the live accumulator takes without
+``x0`` in that dropout (see Erasures). For L above 64 the live accumulator steps 61 times after the last sample and
+3 times while the next sample moves to ``x0``. The loop state holds in between, so 64 steps in a row end in the same
+place. ``sample_index`` counts samples only.
+
+The clamp means that the engine reads -127 where the live channel read -128. Only a sample at the negative rail
+changes, by one step, and the stored range becomes symmetric.
+
+**Capacity.** A segment of a full buffer holds 6,144 bytes. Without dropouts that is 6,144 samples, as in release
+1.1. A dropout of L cycles takes min(L, 64) bytes, so a full buffer holds 6,144 minus the sum of min(L, 64) over its
+dropouts in samples. There is no limit on the number of dropouts in a segment. The most that fit are 3,072, a
+dropout of one cycle after every sample. A dropout that no longer fits pushes the oldest words out, as samples do,
+and the segment then starts at a later checkpoint.
+
+**Checkpoints.** A checkpoint belongs to the word started at a pointer that is a multiple of 64. It saves the loop
+state that came with the first sample recorded from that word on (``lp_phase``, ``lp_integ``, ``lp_symbol``) and
+that sample's index. When the word starts with a sample this is the word's first byte, as in release 1.1. When it
+starts with markers, the writer arms the checkpoint and saves it at the next sample, which lies in the same 64-word
+region because a dropout gives at most 64 markers. There are twelve checkpoints a track. A pass starts at the oldest
+checkpoint whose word is still among the valid words, so that the engine starts in phase with the live channel and
+each prior meets its own symbol. At most 63 of the oldest words are left out in steady running. None is left out soon
+after a reset or a resume, because the writer then starts again at pointer 0, which is a checkpoint, and records no
+marker before its first sample.
+
+**Valid-output count.** Each checkpoint also keeps ``valid``, the count of the track's valid soft outputs since
+``srst_n`` (detected and erasures, 16 bits, wrapping) that came from steps before the step of its sample. The writer
+counts the cycles in which the track's ``soft_valid`` is high. A step's output reaches the top 28 cycles after that
+step's sample appears on ``buf_valid``, so with the checkpoint saved in cycle T, ``valid`` is the count as it stands in
+cycle T + 28. The writer holds the checkpoint's number for those 28 cycles and then writes the count. For example, a
+segment that starts with the first sample after reset at the nominal advance has ``valid`` = 2, the two erasures of
+the steps before that sample reaches ``x0``.
 
 **Freeze.** A re-timing request for a track that records and has at least one sample since it last resumed freezes
 the track. The writer freezes in the first cycle after the request in which its pack register is empty, so the segment
-ends on a whole word at most eight valid samples after the request, and a sample arriving in the cycle of the freeze
-is not recorded. If the samples stop with the pack register partly full, the writer counts the cycles without a
-sample (a sample restarts the count), and in the 64th such cycle it pads the word with zeros, writes it and freezes.
-It records how many of the segment's last word's samples are real (1 to 8, so 8 for a full word) so that the pass
-stops there. A frozen writer records nothing, while ``sample_index`` counts on. At the freeze the writer
-latches the segment for the decoder: its first checkpoint, its length in words, the index of its first sample, the
-index that the next sample would have had, and the symbol number of its first sample (the checkpoint's
-``lp_symbol``). When the track's pass ends, the writer resumes at pointer 0 with ``words`` at 0.
+ends on a whole word at most eight bytes after the request, and a byte arriving in the cycle of the freeze is not
+recorded. If the bytes stop with the pack register partly full, the writer counts the cycles without a byte (a byte
+restarts the count), and in the 64th such cycle it pads the word with zeros, writes it and freezes. It records how
+many of the segment's last word's bytes are real (1 to 8, so 8 for a full word) so that the pass stops there. A frozen
+writer records nothing, while ``sample_index`` and the valid-output count go on. At the freeze the writer latches the
+segment for the decoder: its first checkpoint, its length in words, the index of its first sample, the index that the
+next sample would have had, the symbol number of its first sample (the checkpoint's ``lp_symbol``) and the
+checkpoint's ``valid``. A freeze less than 28 cycles after that checkpoint was saved latches ``valid`` when it is
+written. When the track's pass ends, the writer resumes at pointer 0 with ``words`` at 0.
 
 A track's SRAMs see only writes while it records and only reads while it is frozen, so the single port never has to
 choose. The SRAM wrapper ties ``A_DLY`` to 1, the bit mask to all ones and the BIST inputs to 0.
@@ -587,18 +614,66 @@ four tracks and are served in request order, one pass at a time, once their trac
 A pass reads the segment oldest first, one sample a cycle, through the engine's own interpolator, detector and timing
 loop, with the gain stage left out because the buffer holds gain-corrected samples. At the start it loads ``acc`` and
 ``integ`` from the segment's checkpoint and sets ``adv = clamp(nominal + integ, 0, 65535)``, with ``nominal`` from
-register ``RT_NOMINAL``; the window, the detector and the error detectors start from reset values. The sample read from
-the buffer enters the engine's own ``x0`` register, so the engine's loop has the live channel's delay. Its timing loop
-is always on, rounds like the live channel's, and it has no gain loop. Its accumulator advances on valid samples only,
-so where the segment spans a dropout the engine's phase differs from the live channel's after it. The engine emits
-exactly ``N`` soft outputs, taken like the live channel's from position 23 of state 0. If the segment gives fewer valid
-outputs, the engine waits until its last interpolant has left the detector and then emits zero outputs (``000000``, zero
-reliability) up to ``N``, and sets the short-segment flag. If the segment gives more, the pass ends with the ``N``-th
-output and the rest are dropped.
+register ``RT_NOMINAL``; the window, the detector and the error detectors start from reset values. The engine reads one
+byte a cycle. A sample enters the engine's own ``x0`` register, so the engine's loop has the live channel's delay. Its
+timing loop is always on, rounds like the live channel's, and it has no gain loop. The engine emits exactly ``N`` soft
+outputs, taken like the live channel's from position 23 of state 0. If the segment gives fewer valid outputs, the
+engine waits until its last interpolant and its last erasure have left the detector and then emits zero outputs
+(``000000``, zero reliability) up to ``N``, and sets the short-segment flag. If the segment gives more, the pass ends
+with the ``N``-th output and the rest are dropped.
+
+**Dropouts in a pass.** The engine's accumulator steps in the cycle of each sample and of each marker, and holds in
+every other cycle of a pass. A marker is a step without ``x0``: the window does not shift, and a carry is a lost symbol,
+which travels down a 28-stage delay line beside the engine's pipeline exactly as in the partition and leaves as an
+erasure (``000000``) at the place that a detected output would have had. The engine's loop filter sees the same bubbles
+as the live one, so the steps through a dropout use the advance that the engine's loop holds then, as the live steps
+use the live loop's. Markers before the segment's first sample belong to a dropout that ended at the checkpoint. The
+engine reads them as cycles with no step, and their erasures lie before the segment and are counted in the
+checkpoint's ``valid``. The rule for each case:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - In the buffer
+     - In the pass
+   * - Dropout of 1 to 64 cycles
+     - L markers between the two samples
+     - L steps without ``x0``, an erasure for each carry
+   * - Dropout of 65 cycles or more
+     - 64 markers
+     - 64 steps without ``x0``, the live accumulator's 61 steps after the last sample and 3 before the next
+   * - Reset, or resume after a pass
+     - the buffer starts at pointer 0 with the first sample, no marker before it
+     - the erasures after reset (two at the nominal advance) lie before the segment, in ``valid``
+   * - ``TRACK_OFF`` set while recording
+     - as a dropout of the same length
+     - as a dropout
+   * - Freeze in mid-dropout
+     - the markers recorded before the freeze, up to a word boundary or the 64th marker
+     - the steps of those markers; the dropout's later steps lie after the segment
+   * - Pass from a checkpoint just after a dropout
+     - markers at the start of the checkpoint's word, before its sample
+     - no step; their erasures lie before the segment, in ``valid``
+
+**Alignment with the live stream.** The pass replays the live accumulator's steps one for one, from the live phase at
+the checkpoint. Its k-th output and the live stream's k-th output of the segment stand for the same symbol instant as
+long as the engine's accumulator and the live one stay within half a symbol of each other. Near a symbol instant the
+two can carry one step apart, so one of them gives an erasure where the other gives a detected output, but the order
+and the count stay the same. The two loops differ only in their inputs: the engine's detector and error detectors
+restart at the checkpoint, and priors change its decisions. A slip of one loop against the other is the only case that
+shifts the count, by one symbol for each slip, until a slip back. ``RT_NOMINAL`` must equal the track's ``NOMINAL``,
+and a ``NOMINAL`` write on the live track during the segment is not replayed. The model's alignment check measures how
+often outputs line up (see Verification).
+
+**Placing a segment.** ``SEG_VALID`` gives the checkpoint's ``valid``. The decoder counts the valid soft outputs of the
+track that it receives after ``srst_n``, so the pass's k-th output stands for the live output numbered
+``SEG_VALID`` + k in that count (from 1, modulo 2^16). ``SEG_SYMBOL`` still counts detected symbols only.
 
 **Priors.** With priors, each interpolant takes one prior from the prior FIFO as its branch metrics are formed,
-the low half of a FIFO word first. The FIFO holds 16 words of two 6-bit priors and takes both priors of a dclk word in
-one write. Only the first ``N`` interpolants take priors; later ones use 0. In a short segment one prior is taken and
+the low half of a FIFO word first. An erasure takes one prior at the same stage and discards it, so the k-th prior
+goes with the k-th output. The FIFO holds 16 words of two 6-bit priors and takes both priors of a dclk word in
+one write. Only the first ``N`` outputs take priors; later ones use 0. In a short segment one prior is taken and
 discarded for each padding output, so exactly ``N`` priors are taken in every pass that ends normally. ``prior_ready``
 is high only during a pass with priors, while the FIFO has room, until ``N`` priors (``N / 2`` words) have been
 accepted, so no prior crosses from one pass into the next. When an interpolant needs a prior and the FIFO is empty the
@@ -610,8 +685,9 @@ output packer, releases the track and sets a flag with the cause. It stays idle 
 decoder acknowledges the early end with a ring write, because a decoder that learns of it only over the ring could
 otherwise send the rest of the old pass's priors into the next pass.
 
-**Pass length.** With samples at one a cycle and priors at full rate, a full 768-word segment takes 6,144 cycles plus
-the pipeline, about 6,185, within the 6,200 planned.
+**Pass length.** With bytes at one a cycle and priors at full rate, a full 768-word segment takes 6,144 cycles plus
+the pipeline, about 6,185, within the 6,200 planned, with or without dropouts, because each marker takes the place of a
+sample in the buffer.
 
 The engine's outputs are packed two to a word, the earlier in the low half, and presented on ``rt_data`` with
 ``rt_valid`` on dclk. Because ``N`` is even, a pass never leaves half a word in the packer.
@@ -845,9 +921,20 @@ erasures sit where the model puts them, and that detected outputs keep their val
 also writes ``NOMINAL`` and ``GAIN`` while erasures drain, and has dropouts of 65, 92 and 93 cycles, at the edges of the
 drain (design review, E3).
 
+For release 1.2 the model records markers and replays them in a pass, and the run ``retime_dropouts`` makes passes
+with and without priors at -0.5%, nominal and +0.5% speed over segments with dropouts of 1, 2, 40, 63, 64, 65 and
+300 cycles, with a dropout after every sample and with one more than fits, with a freeze in mid-dropout and from a
+checkpoint just after a dropout, and resets each domain alone during a pass over a dropout with an access in the first
+cycle after it ends. It checks every pass output bit for bit against the model, with priors chosen so that a prior
+that meets the wrong symbol changes the pass's decisions, checks ``SEG_VALID`` against the valid soft outputs that it
+received, and prints ``FIGURE rt_aligned_pct``, the share of pass outputs whose symbol instant is that of the live
+output in the same position (within half a symbol). It also writes ``NOMINAL`` and ``GAIN`` while erasures drain and
+checks the outcome against the model (design review, E3). The run fails on release 1.1's RTL.
+
 Sign-off is the ``signoff`` command at both levels, with configurations ``signoff/track_channel.toml`` and
 ``signoff/yachats_tr.toml`` for release 1.0 and ``signoff/track_channel_eco.toml`` and ``signoff/yachats_tr_eco.toml``
-for release 1.1. The latter two have the same limits, the ECO's own targets, and a ``[frozen]`` table that compares
-each ECO'd layout with release 1.0's. The project's own scripts cover a scan shift simulation through every chain, a short
+for release 1.1, and ``signoff/yachats_tr_eco12.toml`` for release 1.2's top, whose partition is release 1.1's. The
+ECO configurations have the same limits, the ECO's own targets, and a ``[frozen]`` table that compares each ECO'd
+layout with the release it started from. The project's own scripts cover a scan shift simulation through every chain, a short
 four-state reset simulation, flat timing across the levels, and the targets that the command does not measure
 (utilization, skew, insertion delay, hold-buffer area, channel widths, the outline).
