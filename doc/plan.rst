@@ -59,7 +59,8 @@ the parts come out as follows (``make flow-parts``, RTL of the freeze at commit 
      - its own detector 9,183, interpolator 1,363, loops 1,501
    * - Buffer writers, four
      - 9,760
-     - 3,072 checkpoint flops (twelve checkpoints a track, four 16-bit values each)
+     - 3,072 checkpoint flops (twelve checkpoints a track, four 16-bit values each); release 1.2 adds a fifth value
+       (see Release 1.2 as an ECO)
    * - Prior FIFO, top registers, dclk handoff, register bridge, ring node
      - 1,957
      -
@@ -429,7 +430,7 @@ use the new advance, which is what the write asks for.
 
 The 64 cycles cover the 32-stage pipeline, so every valid bit has cleared and the soft-output register holds an invalid
 output before the gate closes. They also let the free-running accumulator carry the phase across a dropout of up to 64
-cycles, the same time after which the top's buffer writer pads a partial word. A longer gap stops the accumulator 64
+cycles, the same number of cycles for which the top's buffer writer records dropout markers. A longer gap stops the accumulator 64
 cycles after the last sample, and the loop re-acquires when samples return.
 
 After reset the gate stays closed until the first sample, so ``PHASE`` reads 0 until then. ``GAIN`` is the only
@@ -567,8 +568,13 @@ changes, by one step, and the stored range becomes symmetric.
 **Capacity.** A segment of a full buffer holds 6,144 bytes. Without dropouts that is 6,144 samples, as in release
 1.1. A dropout of L cycles takes min(L, 64) bytes, so a full buffer holds 6,144 minus the sum of min(L, 64) over its
 dropouts in samples. There is no limit on the number of dropouts in a segment. The most that fit are 3,072, a
-dropout of one cycle after every sample. A dropout that no longer fits pushes the oldest words out, as samples do,
-and the segment then starts at a later checkpoint.
+dropout of one cycle after every sample, and then the buffer holds 3,072 samples. This departs from the requirements'
+6,144 samples wherever the buffer holds dropouts: each marker stands for a symbol instant that the live channel
+stepped over, and the pass needs it to replay that step, while the word has no spare bit to mark a dropout in place.
+Samples around a dropout are the ones a failed segment most needs, and a dropout of 64 cycles or more costs 64 of
+6,144 bytes (1%). A dropout that no longer fits pushes the oldest words out, as samples do, and the segment then
+starts at a later checkpoint. The partial-word padding happens only on the way to a freeze, as in release 1.1, so a
+word is never padded while the track records.
 
 **Checkpoints.** A checkpoint belongs to the word started at a pointer that is a multiple of 64. It saves the loop
 state that came with the first sample recorded from that word on (``lp_phase``, ``lp_integ``, ``lp_symbol``) and
@@ -662,13 +668,22 @@ long as the engine's accumulator and the live one stay within half a symbol of e
 two can carry one step apart, so one of them gives an erasure where the other gives a detected output, but the order
 and the count stay the same. The two loops differ only in their inputs: the engine's detector and error detectors
 restart at the checkpoint, and priors change its decisions. A slip of one loop against the other is the only case that
-shifts the count, by one symbol for each slip, until a slip back. ``RT_NOMINAL`` must equal the track's ``NOMINAL``,
+shifts the count, by one symbol for each slip, until a slip back. After a dropout of more than 64 cycles both
+accumulators resume from the same phase, but that phase is off from the signal's by the L - 64 cycles that neither
+stepped (for L = 300, 0.485 symbol at -0.5% speed, 0.333 at nominal and 0.174 at +0.5%). Near half a symbol the two
+loops can settle on neighbouring instants, since their decisions differ, and then the count differs by one for the
+rest of the segment. Such a dropout is where a pass is most likely to lose alignment. ``RT_NOMINAL`` must equal the track's ``NOMINAL``,
 and a ``NOMINAL`` write on the live track during the segment is not replayed. The model's alignment check measures how
 often outputs line up (see Verification).
 
 **Placing a segment.** ``SEG_VALID`` gives the checkpoint's ``valid``. The decoder counts the valid soft outputs of the
 track that it receives after ``srst_n``, so the pass's k-th output stands for the live output numbered
 ``SEG_VALID`` + k in that count (from 1, modulo 2^16). ``SEG_SYMBOL`` still counts detected symbols only.
+The count runs from ``srst_n`` and counts every output that left the track's partition, so the decoder must start
+its own count when the chip asserts ``srst_n``. A decoder reset alone (``drst_n``) drops the outputs that arrive
+while it lasts, and the decoder cannot count them, so it cannot place a pass again until the next ``srst_n``. A
+count that restarts with ``drst_n`` would have to be kept on dclk behind the pair registers, where an output of the
+checkpoint's step can be counted in the same dclk edge as the last one before it, and release 1.2 does not do so.
 
 **Priors.** With priors, each interpolant takes one prior from the prior FIFO as its branch metrics are formed,
 the low half of a FIFO word first. An erasure takes one prior at the same stage and discards it, so the k-th prior
@@ -676,8 +691,8 @@ goes with the k-th output. The FIFO holds 16 words of two 6-bit priors and takes
 one write. Only the first ``N`` outputs take priors; later ones use 0. In a short segment one prior is taken and
 discarded for each padding output, so exactly ``N`` priors are taken in every pass that ends normally. ``prior_ready``
 is high only during a pass with priors, while the FIFO has room, until ``N`` priors (``N / 2`` words) have been
-accepted, so no prior crosses from one pass into the next. When an interpolant needs a prior and the FIFO is empty the
-whole engine stalls. Without priors it never stalls.
+accepted, so no prior crosses from one pass into the next. When an output that takes a prior (an interpolant, an
+erasure or a padding output) finds the FIFO empty, the whole engine stalls. Without priors it never stalls.
 
 **Early end.** A pass ends early on an abort command over the ring, on a stall of more cycles than ``RT_STALL_LIMIT``
 (0 turns the limit off), or when ``drst_n`` is asserted. The engine then stops its outputs, empties the FIFO and the
