@@ -84,8 +84,8 @@
       "+test=retime +cases=build/eco12/src/tests/cases",
       "+test=early_end +cases=build/eco12/src/tests/cases",
       "+test=registers +cases=build/eco12/src/tests/cases",
-      "+test=scan_capture +cases=build/eco12/src/tests/cases",
-      "+test=erasures +cases=build/eco12/src/tests/cases"
+      "+test=erasures +cases=build/eco12/src/tests/cases",
+      "+test=retime_dropouts +cases=build/eco12/src/tests/cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -172,8 +172,33 @@ worth of erasures, not one for every instant of the dropout, since the datapath'
 design plan, section Erasures, gives the rule at each dropout length.
 
 Detected outputs and erasures together are at most one a track a sclk cycle, two a dclk cycle, which the soft-output
-ports carry as before. A re-timing pass gives no erasures, and its outputs line up with the live stream only up to the
-segment's first dropout.
+ports carry as before.
+
+Re-timing passes over dropouts
+------------------------------
+
+From release 1.2 a re-timing pass gives the decoder what the live channel gave for the segment, erasures included.
+The buffer marks each step that the live accumulator took without a sample, and the engine steps its own accumulator
+there, so its k-th output stands for the same symbol instant as the live stream's k-th valid output of the segment.
+An erasure of a pass is ``000000``, as in the live stream. Where the two loops drift apart by more than half a symbol
+the count shifts by one. This is most likely after a dropout of more than 64 cycles, after which both loops
+re-acquire. The design plan, section Re-timing engine, gives the rule for each case.
+
+To place a pass, the decoder counts every valid soft output of the track that it receives from ``srst_n`` on,
+detected or erasure. After the freeze, ``SEG_VALID`` (0x16 + 8t) gives that count just before the segment's first
+sample, so the pass's k-th output is the live output numbered ``SEG_VALID`` + k (from 1, modulo 2^16). For example,
+a segment that starts with the first sample after reset has ``SEG_VALID`` = 2 at the nominal advance, because the
+track gives two erasures before its first detected output. ``SEG_SYMBOL`` still numbers detected outputs only. A
+decoder reset alone (``drst_n``) loses the outputs that arrive while it lasts, so the decoder can place passes again
+only after the next ``srst_n``.
+
+For a pass with priors, the decoder sends one prior for each of the N outputs, in the order of the live outputs that
+they stand for, erasures included. The engine takes the prior of an erasure and discards it, so its value does not
+matter, but it must be sent, or every later prior meets the wrong symbol. The engine waits for the FIFO at each
+output, erasures and padding outputs included.
+
+Samples are stored clamped to -127..127, so a pass reads a sample of -128 as -127. A dropout takes buffer space,
+min(L, 64) bytes for a dropout of L cycles, so a segment that spans dropouts holds fewer samples than 6,144.
 
 Idle tracks
 -----------

@@ -14,7 +14,18 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    localparam int LatencyFirst = 34;
    localparam int LatencySecond = 33;
    localparam int ResetSettle = 8;
-@@ -33,6 +36,7 @@
+@@ -15,6 +18,10 @@
+   localparam logic [11:0] PriorPoison = 12'hA5C;
+   localparam logic [11:0] PriorIdle = 12'h3C5;
+ 
++  // a decoder pause PauseOffset priors into a pass's longest run of erasures
++  localparam int PauseOffset = 32;
++  localparam int PauseCycles = 150;
++
+   // top registers
+   localparam logic [7:0] RegId = 8'h00;
+   localparam logic [7:0] RegRtRequest = 8'h01;
+@@ -33,6 +40,7 @@
    localparam int SegEnd = 3;
    localparam int SegSymbol = 4;
    localparam int TrackWords = 5;
@@ -22,7 +33,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
  
    // partition registers, 0x40 + 16t
    localparam int PartControl = 0;
-@@ -60,6 +64,15 @@
+@@ -60,6 +68,15 @@
    localparam int StopAbort = 2;
    localparam int StopDrst = 3;
  
@@ -38,7 +49,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    function automatic logic [7:0] track_reg(int track, int offset);
      return 8'(8'h10 + 8 * track + offset);
    endfunction
-@@ -174,9 +187,12 @@
+@@ -174,9 +191,12 @@
    logic [35:0] soft_mem [4 * MaxLines];
    int soft_lines [4];
    int erasure_lines [4];
@@ -52,7 +63,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    int window_first [4];
    int window_end [4];
    logic [19:0] control_mem [4];
-@@ -191,6 +207,8 @@
+@@ -191,6 +211,8 @@
    localparam int OpDrst = 2;
    localparam int OpSrst = 3;
    localparam int OpRrst = 4;
@@ -61,7 +72,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    int op_count = 0;
    logic [35:0] ops_mem [4 * MaxOps];
    logic [19:0] lock_mem [20];
-@@ -208,6 +226,16 @@
+@@ -208,6 +230,18 @@
    logic [31:0] pass_start [MaxPasses];
    logic [31:0] pass_symbol [MaxPasses];
    logic [31:0] pass_flags [MaxPasses];
@@ -70,6 +81,8 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +  int pass_mark [MaxPasses];
 +  int pass_event [MaxPasses];
 +  bit pass_aimed [MaxPasses];
++  bit pass_pause [MaxPasses];
++  bit pass_race [MaxPasses];
 +  int pass_alternatives [MaxPasses];
 +  int pass_aligned [MaxPasses];
 +  int pass_compared [MaxPasses];
@@ -78,7 +91,18 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    bit req_sent [MaxPasses];
    bit done [MaxPasses];
    bit ended [MaxPasses];
-@@ -237,6 +265,20 @@
+@@ -219,7 +253,10 @@
+   longint req_cycle [MaxPasses];
+   longint ready_rise [MaxPasses];
+   longint last_out [MaxPasses];
++  longint pause_end [MaxPasses];
++  longint rt_gap [MaxPasses];
+   bit passes_void = 0;
++  int races_won = 0;
+   int requests_sent = 0;
+   int short_pending = 0;
+   bit check_segments = 1;
+@@ -237,6 +274,22 @@
    int extra_first_line = -1;
    int extra_total [4] = '{0, 0, 0, 0};
  
@@ -92,14 +116,16 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +  longint tx_first_cycle = 0;
 +
 +  // symbol alignment of pass outputs with the live outputs they stand for, from the case's align*.hex
-+  bit figure_case = 0;
-+  int aligned_total [2] = '{0, 0};
-+  int compared_total [2] = '{0, 0};
++  // by session of run retime_dropouts, the first giving the figure
++  localparam int AlignSessions = 3;
++  int align_session = AlignSessions - 1;
++  int aligned_total [AlignSessions] = '{0, 0, 0};
++  int compared_total [AlignSessions] = '{0, 0, 0};
 +
    // resets, counted in clock edges since assertion
    int srst_edges = 0;
    int drst_edges = 0;
-@@ -260,6 +302,7 @@
+@@ -260,6 +313,7 @@
    // until the reset is released
    longint lost_first = -1;
    longint lost_last = -1;
@@ -107,7 +133,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
  
    // re-timing outputs and priors
    int rt_errors = 0;
-@@ -375,23 +418,37 @@
+@@ -375,23 +429,39 @@
      foreach (pass_mem[i]) pass_mem[i] = 36'h8_0000_0000;
      $readmemh(case_file("passes.hex"), pass_mem);
      count = 0;
@@ -144,6 +170,8 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +      pass_end[p] = pass_mem[PassWords * p + 10][31:0];
 +      pass_event[p] = int'(pass_flags[p][26:24]);
 +      pass_aimed[p] = pass_flags[p][27];
++      pass_pause[p] = pass_flags[p][28];
++      pass_race[p] = pass_flags[p][29];
 +      pass_alternatives[p] = int'(pass_flags[p][23:16]);
        pass_checked[p] = 1;
        pass_derived[p] = 0;
@@ -156,7 +184,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
        if (pass_n[p] < 2 || pass_n[p] > 16382 || pass_n[p] % 2 != 0)
          fail($sformatf("pass %0d of case %s has N = %0d", p, name, pass_n[p]));
        if (pass_priors[p]) begin
-@@ -404,6 +461,9 @@
+@@ -404,6 +474,9 @@
        count = 0;
        while (count < MaxCount && !rt_mem[p * MaxCount + count][11]) count++;
        if (count != pass_n[p]) fail($sformatf("rt%0d.hex holds %0d outputs, N is %0d", p, count, pass_n[p]));
@@ -166,18 +194,23 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      end
  
      // fresh pass state
-@@ -419,6 +479,10 @@
+@@ -419,8 +492,15 @@
        req_cycle[p] = -1;
        ready_rise[p] = -1;
        last_out[p] = -1;
++      pause_end[p] = -1;
++      rt_gap[p] = 0;
 +      pass_aligned[p] = 0;
 +      pass_compared[p] = 0;
 +      first_ready_pending[p] = 0;
 +      first_ready_taken[p] = -1;
      end
      passes_void = 0;
++    races_won = 0;
      short_pending = 0;
-@@ -446,12 +510,21 @@
+     next_request = 0;
+     next_segment = 0;
+@@ -446,12 +526,23 @@
        pass_start[p] = pass_start[p - 1];
        pass_symbol[p] = pass_symbol[p - 1];
        pass_flags[p] = pass_flags[p - 1];
@@ -186,6 +219,8 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +      pass_mark[p] = pass_mark[p - 1];
 +      pass_event[p] = pass_event[p - 1];
 +      pass_aimed[p] = pass_aimed[p - 1];
++      pass_pause[p] = pass_pause[p - 1];
++      pass_race[p] = pass_race[p - 1];
 +      pass_alternatives[p] = pass_alternatives[p - 1];
        pass_checked[p] = pass_checked[p - 1];
        pass_derived[p] = pass_derived[p - 1];
@@ -199,7 +234,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      end
      pass_line[at] = line;
      pass_track[at] = track;
-@@ -461,17 +534,33 @@
+@@ -461,17 +552,35 @@
      pass_start[at] = 0;
      pass_symbol[at] = 0;
      pass_flags[at] = 32'h0000_0800;
@@ -208,6 +243,8 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +    pass_mark[at] = 0;
 +    pass_event[at] = EventNone;
 +    pass_aimed[at] = 0;
++    pass_pause[at] = 0;
++    pass_race[at] = 0;
 +    pass_alternatives[at] = 0;
      pass_checked[at] = 0;
      pass_derived[at] = 1;
@@ -235,7 +272,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
          if (seen == index) return line;
          seen++;
        end
-@@ -479,6 +568,37 @@
+@@ -479,6 +588,37 @@
      return -1;
    endfunction
  
@@ -273,7 +310,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    function automatic int symbols_before(int track, int line);
      int count;
      count = 0;
-@@ -536,6 +656,20 @@
+@@ -536,6 +676,20 @@
    endfunction
  
    // live soft outputs
@@ -294,7 +331,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    function automatic void soft_fail(int track, string message);
      soft_errors[track]++;
      if (soft_errors[track] <= PrintLimit) fail($sformatf("track %0d soft output: %s", track, message));
-@@ -574,6 +708,8 @@
+@@ -574,6 +728,8 @@
          lost++;
          soft_skipped[track]++;
          if (soft_erasure(entry)) erasures_skipped[track]++;
@@ -303,7 +340,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
        end else begin
          soft_fail(track, $sformatf("%s %0d (line %0d) was due at cycle %0d and never came", soft_kind(entry),
                                     soft_next[track], soft_line(entry), due));
-@@ -625,6 +761,8 @@
+@@ -625,6 +781,8 @@
        for (int position = 0; position < 2; position++) begin
          valid = soft_valid[2 * t + position];
          data = soft_data[12 * t + 6 * position +: 6];
@@ -312,22 +349,28 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
          if (!valid) begin
            if (data != 0) soft_fail(t, $sformatf("soft_data %h while its valid is low", data));
          end else if (quiet) begin
-@@ -687,6 +825,14 @@
+@@ -687,17 +845,29 @@
          rt_fail($sformatf("pass %0d (track %0d) output %0d is %h, model %h", c, pass_track[c], k, got[half],
                            expected));
        end
 +      if (align_mem[c * MaxCount + k] < 2) begin
 +        pass_compared[c]++;
-+        compared_total[figure_case ? 0 : 1]++;
++        compared_total[align_session]++;
 +        if (align_mem[c * MaxCount + k] == 1) begin
 +          pass_aligned[c]++;
-+          aligned_total[figure_case ? 0 : 1]++;
++          aligned_total[align_session]++;
 +        end
 +      end
      end
++    if (last_out[c] >= 0 && cycle - last_out[c] > rt_gap[c]) rt_gap[c] = cycle - last_out[c];
      rt_received[c] += 2;
      last_out[c] = cycle;
-@@ -696,8 +842,8 @@
+     if (rt_received[c] >= pass_n[c]) begin
+       done[c] = 1;
+       if (pass_flags[c][0]) short_pending = 1;
++      // the pause must have held the outputs back, or no erasure met the empty FIFO
++      if (pass_pause[c] && rt_gap[c] < PauseCycles / 2)
++        fail($sformatf("pass %0d: the decoder's pause held rt_data back for %0d cycles at most", c, rt_gap[c]));
        if (pass_priors[c] && stop_kind[c] == StopNone && 2 * words_sent[c] != pass_n[c])
          fail($sformatf("pass %0d ended with %0d priors taken, N is %0d", c, 2 * words_sent[c], pass_n[c]));
        if (pass_checked[c])
@@ -338,7 +381,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
        else
          note($sformatf("pass %0d (track %0d) gave its %0d outputs, not compared", c, pass_track[c], pass_n[c]));
      end
-@@ -732,6 +878,12 @@
+@@ -732,6 +902,12 @@
        if (offered_pass >= 0) words_sent[offered_pass]++;
        else if (checks_on) fail($sformatf("prior word %h taken while prior_ready had to be low", prior_data));
      end
@@ -351,7 +394,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      ready_seen = prior_ready;
  
      c = current_pass();
-@@ -742,7 +894,10 @@
+@@ -742,12 +918,23 @@
      end else begin
        ready_last_reason = "";
      end
@@ -360,10 +403,24 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +      ready_rise[c] = cycle;
 +      first_ready_pending[c] = 1;
 +    end
++
++    // The decoder of a pass flagged for it stops PauseOffset priors into the pass's longest run of erasures, so
++    // that one of those erasures finds the FIFO empty and must stall the engine.
++    if (c >= 0 && pass_pause[c] && pause_end[c] < 0 && 2 * words_sent[c] >= pass_mark[c] + PauseOffset) begin
++      pause_end[c] = cycle + PauseCycles;
++      note($sformatf("pass %0d: the decoder pauses after %0d priors, %0d outputs into the run of erasures from output %0d",
++                     c, 2 * words_sent[c], 2 * words_sent[c] - pass_mark[c], pass_mark[c]));
++    end
  
      // next word; while prior_ready must be low, offer a word that no pass may take
      gap_lfsr = {gap_lfsr[14:0], gap_lfsr[15] ^ gap_lfsr[13] ^ gap_lfsr[12] ^ gap_lfsr[10]};
-@@ -817,6 +972,7 @@
+     if (c >= 0 && why == "" && pass_priors[c] && !ended[c] && stop_kind[c] != StopStall && !prior_pause &&
+-        !(prior_gaps && gap_lfsr[1:0] == 2'b00) && 2 * words_sent[c] < pass_n[c]) begin
++        !(prior_gaps && gap_lfsr[1:0] == 2'b00) && !(pause_end[c] > cycle) && 2 * words_sent[c] < pass_n[c]) begin
+       word = words_sent[c];
+       prior_valid = 1;
+       prior_data = {prior_mem[c * MaxCount + 2 * word + 1][5:0], prior_mem[c * MaxCount + 2 * word][5:0]};
+@@ -817,6 +1004,7 @@
    task automatic ring_send(frame_t frame, int length = 4);
      @(negedge ring_clock);
      tx_first_rc = rcycle;
@@ -371,7 +428,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      ring_tx_active = 1;
      if (mark_request >= 0) begin
        req_sent[mark_request] = 1;
-@@ -1000,6 +1156,8 @@
+@@ -1000,6 +1188,8 @@
      srst_n = 0;
      srst_edges = 0;
      passes_void = 1;
@@ -380,7 +437,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    endtask
  
    task automatic release_srst(bit start);
-@@ -1031,6 +1189,7 @@
+@@ -1031,6 +1221,7 @@
      drst_edges = 0;
      lost_first = cycle + 1;
      lost_last = -1;
@@ -388,7 +445,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    endtask
  
    task automatic release_drst();
-@@ -1083,15 +1242,27 @@
+@@ -1083,15 +1274,27 @@
      longint due;
      logic [1:0] status;
      logic [15:0] echo;
@@ -418,7 +475,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      ring_release();
      ring_reserved_at = -1;
      if (status != 0) fail($sformatf("RT_REQUEST write for pass %0d answered status %0d", p, status));
-@@ -1116,28 +1287,28 @@
+@@ -1116,28 +1319,28 @@
      return count;
    endfunction
  
@@ -459,7 +516,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      if (written <= 768) begin
        words = written;
      end else begin
-@@ -1145,21 +1316,49 @@
+@@ -1145,21 +1348,56 @@
        first = ((oldest + 63) / 64) * 64 % 768;
        words = 768 - (first - oldest + 768) % 768;
      end
@@ -476,7 +533,8 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    endtask
  
 +  // A request timed to reach the writer among the markers of a dropout may end the segment at any word there. The
-+  // case lists each outcome, which SEG_WORDS and the real bytes of the last word tell apart.
++  // case lists each outcome, which SEG_WORDS and the real bytes of the last word tell apart. A request timed to race
++  // the partial-word timeout ends the segment either among the markers or on the one sample after them.
 +  function automatic void choose_freeze(int p, logic [15:0] words, logic [3:0] real_bytes);
 +    logic [35:0] entry;
 +    int markers;
@@ -487,11 +545,17 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +        pass_words[p] = 32'(words);
 +        pass_flags[p][11:8] = real_bytes;
 +        pass_flags[p][0] = entry[16];
-+        note($sformatf("pass %0d froze in mid-dropout: its segment ends on %0d markers, short %0d", p, markers,
-+                       entry[16]));
-+        if (markers == 0 || markers >= GapLimit)
-+          fail($sformatf("pass %0d: the freeze came with %0d of the dropout's markers, not in mid-dropout", p,
-+                         markers));
++        if (pass_race[p] && markers == 0) begin
++          races_won++;
++          note($sformatf("pass %0d: the request came among the word's last markers, and the sample after the dropout won the race with the timeout, short %0d",
++                         p, entry[16]));
++        end else begin
++          note($sformatf("pass %0d froze in mid-dropout: its segment ends on %0d markers, short %0d", p, markers,
++                         entry[16]));
++          if (markers == 0 || markers >= GapLimit)
++            fail($sformatf("pass %0d: the freeze came with %0d of the dropout's markers, not in mid-dropout", p,
++                           markers));
++        end
 +        return;
 +      end
 +    end
@@ -513,7 +577,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      int t;
      t = pass_track[p];
      state = '0;
-@@ -1174,7 +1373,9 @@
+@@ -1174,7 +1412,9 @@
      reg_read(track_reg(t, SegSymbol), symbol);
      reg_read(track_reg(t, SegEnd), stop);
      reg_read(track_reg(t, TrackWords), buffered);
@@ -523,7 +587,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      if (state[11:8] != pass_flags[p][11:8])
        fail($sformatf("pass %0d: TRACK_STATE bits 11:8 are %0d, model %0d", p, state[11:8], pass_flags[p][11:8]));
      if (!done[p] && !ended[p] && !acked[p] && (buffered < words || buffered > words + 63))
-@@ -1183,12 +1384,18 @@
+@@ -1183,12 +1423,18 @@
      if (start != pass_start[p][15:0]) fail($sformatf("pass %0d: SEG_START %0d, model %0d", p, start, pass_start[p]));
      if (symbol != pass_symbol[p][15:0])
        fail($sformatf("pass %0d: SEG_SYMBOL %0d, model %0d", p, symbol, pass_symbol[p]));
@@ -548,7 +612,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    endtask
  
    task automatic check_after_pass(int p);
-@@ -1460,6 +1667,13 @@
+@@ -1460,6 +1706,13 @@
      while (op_count < 4 * MaxOps && !ops_mem[op_count][35]) op_count++;
      if (op_count == 0 || op_count % 4 != 0) fail({"ops.hex does not hold whole accesses: ", case_file("ops.hex")});
      op_count = op_count / 4;
@@ -562,7 +626,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
    endtask
  
    task automatic load_lock();
-@@ -1475,9 +1689,78 @@
+@@ -1475,9 +1728,78 @@
      end
    endtask
  
@@ -611,8 +675,8 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +    end
 +  endtask
 +
-+  // A partition write timed to act while the erasures of a dropout drain, which the case gives as the window of
-+  // lines in which its strobe may come. The bench holds the ring from well before, so that nothing delays it.
++  // A partition write timed to act in a window of lines that the case gives, in which the model's outcome is the
++  // same wherever its strobe comes. The bench holds the ring from well before, so that nothing delays it.
 +  task automatic aimed_write(int track, logic [3:0] address, logic [15:0] value, int first, int last);
 +    logic [1:0] status;
 +    logic [15:0] echo;
@@ -627,10 +691,10 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +    if (status != 0) fail($sformatf("timed write to local register %0d of track %0d answered status %0d", address,
 +                                    track, status));
 +    if (strobe < first || strobe > last)
-+      fail($sformatf("write of %h to local register %0d of track %0d came in line %0d, outside the drain (lines %0d to %0d)",
++      fail($sformatf("write of %h to local register %0d of track %0d came in line %0d, outside its window (lines %0d to %0d)",
 +                     value, address, track, strobe, first, last));
 +    else
-+      note($sformatf("write of %h to local register %0d of track %0d came in line %0d, while erasures drain (lines %0d to %0d)",
++      note($sformatf("write of %h to local register %0d of track %0d came in line %0d, within its window (lines %0d to %0d)",
 +                     value, address, track, strobe, first, last));
 +  endtask
 +
@@ -641,7 +705,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      int kind;
      int track;
      int first;
-@@ -1485,6 +1768,7 @@
+@@ -1485,6 +1807,7 @@
      logic [3:0] address;
      logic [15:0] value;
      string what;
@@ -649,7 +713,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      for (int i = 0; i < op_count; i++) begin
        kind = int'(ops_mem[4 * i][15:12]);
        track = int'(ops_mem[4 * i][9:8]);
-@@ -1492,6 +1776,15 @@
+@@ -1492,6 +1815,15 @@
        value = ops_mem[4 * i + 1][15:0];
        first = int'(ops_mem[4 * i + 2][31:0]);
        last = int'(ops_mem[4 * i + 3][31:0]);
@@ -665,7 +729,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
        wait_until(session_base + first);
        what = $sformatf("access %0d (line %0d) to local register %0d of track %0d", i, first, address, track);
        case (kind)
-@@ -1613,11 +1906,13 @@
+@@ -1613,11 +1945,13 @@
    endtask
  
    // After the case, each track that no pass used gets samples of the bench's own that stop part-way through a
@@ -682,7 +746,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      int written;
      int target;
      int k;
-@@ -1632,11 +1927,11 @@
+@@ -1632,11 +1966,11 @@
        extra_total[t] = 0;
        if (used[t]) continue;
        // the oldest word lands ten words short of a checkpoint within a few checkpoints of where the case left it
@@ -697,7 +761,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
        if (extra_total[t] > longest) longest = extra_total[t];
        k++;
      end
-@@ -2080,9 +2375,10 @@
+@@ -2080,9 +2414,10 @@
    task automatic run_registers();
      frame_t seen;
      bit ok;
@@ -710,7 +774,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      string part_names [6] = '{"CONTROL", "GAIN", "NOMINAL", "INTEG", "PHASE", "SYMBOLS"};
      logic [15:0] part_reset [6] = '{ControlReset, 16'd256, 16'd64888, 16'h0000, 16'h0000, 16'h0000};
  
-@@ -2097,10 +2393,10 @@
+@@ -2097,10 +2432,10 @@
      list_add(RegRtNominal, 0, 0, 16'd64888, "RT_NOMINAL");
      list_add(RegRtOutputs, 0, 0, 16'h0000, "RT_OUTPUTS");
      for (int t = 0; t < 4; t++) begin
@@ -723,7 +787,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
      end
      list_run();
  
-@@ -2128,7 +2424,7 @@
+@@ -2128,7 +2463,7 @@
      list_add(RegRtCommand, 1, 16'h0000, 16'h0000, "RT_COMMAND");
      list_add(RegRtStatus, 1, 16'h00FF, 16'h0000, "RT_STATUS");
      for (int t = 0; t < 4; t++) begin
@@ -732,7 +796,19 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
          list_add(track_reg(t, offset), 1, 16'hFFFF, 16'h0000, $sformatf("%s of track %0d", track_names[offset], t));
        for (int offset = PartInteg; offset <= PartSymbols; offset++)
          list_add(part_reg(t, offset), 1, 16'hFFFF, 16'h0000, $sformatf("%s of track %0d", part_names[offset], t));
-@@ -2286,6 +2582,116 @@
+@@ -2248,6 +2583,11 @@
+ 
+   task automatic run_scan_capture();
+     logic [15:0] phase;
++    // a reset of its own after the register checks, so that the partitions start without samples
++    assert_srst();
++    wait_cycles(20);
++    release_srst(0);
++    wait_cycles(20);
+     reg_write(part_reg(2, PartNominal), 16'h1357);
+     soft_expect = 1;
+     soft_ignore = 1;
+@@ -2286,6 +2626,149 @@
      reg_write(part_reg(3, PartNominal), 16'd64888);
    endtask
  
@@ -813,9 +889,14 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +  // Passes over dropouts of 1 to 300 cycles at three tape speeds, with strong priors and without, a freeze in
 +  // mid-dropout, a segment that starts after markers, GAIN and NOMINAL written while erasures drain, and each
 +  // reset alone in mid-pass. srst_n ends that session, and the next fills the buffer with a dropout after every
-+  // sample. Every pass output is compared, and SEG_VALID with the valid outputs that came to the pins.
++  // sample. A third session, after srst_n again, switches a track off while it records, replays samples of -128,
++  // pauses the decoder in a run of erasures, races the partial-word timeout with a sample, and freezes segments
++  // before the count of their first or their newest checkpoint is taken. A last srst_n comes while track 0
++  // records, and a request for it before its next sample must be refused. Every pass output is compared, and
++  // SEG_VALID with the valid outputs that came to the pins.
 +  task automatic run_retime_dropouts();
-+    figure_case = 1;
++    logic [15:0] words;
++    align_session = 0;
 +    load_ops();
 +    fork
 +      begin
@@ -825,7 +906,7 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +      run_ops();
 +      pass_resets();
 +    join
-+    figure_case = 0;
++    align_session = 1;
 +    wait_cycles(40);
 +    load_case("retime_capacity");
 +    op_count = 0;
@@ -837,19 +918,47 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
 +    final_status_check();
 +    drive_on = 0;
 +
++    assert_srst();
++    wait_cycles(20);
++    load_case("retime_corners");
++    align_session = 2;
++    load_ops();
++    release_srst(1);
++    while (!drive_on) @(negedge sclk);
++    fork
++      begin
++        start_passes();
++        wait_passes();
++      end
++      run_ops();
++    join
++    if (races_won == 0) fail("no timed request met the last markers of a word before the timeout");
++    finish_session();
++    final_status_check();
++
++    // srst_n while track 0 records, and a request for it before any sample
++    reg_read(track_reg(0, TrackWords), words);
++    if (words == 0) fail("track 0 holds no words before srst_n");
++    drive_on = 0;
++    assert_srst();
++    wait_cycles(20);
++    release_srst(0);
++    wait_cycles(20);
++    request_refused(0, 2, "no sample since srst_n");
++
 +    note({"rt_aligned_pct is the share of pass outputs of the first session whose symbol instant lies within half ",
 +          "a symbol of that of the live output they stand for"});
 +    if (compared_total[0] == 0) fail("no pass output was compared for symbol alignment");
 +    else $display("FIGURE rt_aligned_pct %0.1f", 100.0 * aligned_total[0] / compared_total[0]);
-+    if (compared_total[1] > 0)
-+      note($sformatf("passes over full buffers with a dropout after every sample: %0d of %0d outputs aligned",
-+                     aligned_total[1], compared_total[1]));
++    note($sformatf("passes over full buffers with a dropout after every sample: %0d of %0d outputs aligned",
++                   aligned_total[1], compared_total[1]));
++    note($sformatf("passes of the third session: %0d of %0d outputs aligned", aligned_total[2], compared_total[2]));
 +  endtask
 +
    // run selection and watchdog
    initial begin
      string first_case;
-@@ -2296,6 +2702,7 @@
+@@ -2296,6 +2779,7 @@
        "workload", "reset_sclk", "reset_ring": first_case = "workload";
        "speed_fast", "speed_slow", "segments": first_case = test;
        "reset_dclk", "retime", "early_end": first_case = "retime";
@@ -857,9 +966,16 @@ diff -ruN a/tb/yachats_tr_tb.sv b/tb/yachats_tr_tb.sv
        default: first_case = "";
      endcase
      power_on(first_case);
-@@ -2311,6 +2718,7 @@
-       "registers": run_registers();
-       "scan_capture": run_scan_capture();
+@@ -2308,9 +2792,12 @@
+       "speed_fast", "speed_slow": run_speed();
+       "retime": run_retime();
+       "early_end": run_early_end();
+-      "registers": run_registers();
+-      "scan_capture": run_scan_capture();
++      "registers": begin
++        run_registers();
++        run_scan_capture();
++      end
        "erasures": run_erasures();
 +      "retime_dropouts": run_retime_dropouts();
        default: fail({"unknown test ", test});
