@@ -13,7 +13,10 @@ include scripts/checks.mk
 -include flow/eco_track_channel.mk
 -include flow/eco_yachats_tr.mk
 -include scripts/eco_checks.mk
+-include scripts/eco12_checks.mk
 -include tests/faults/faults.mk
+-include tests/faults/release-1.2/faults12.mk
+-include flow/eco12_yachats_tr.mk
 -include flow/handoff.mk
 -include scripts/hold.mk
 -include scripts/power.mk
@@ -28,9 +31,11 @@ help:
 	@echo "make early          signoff --early at both levels"
 	@echo "make eco-sources    the patched copy of release 1.1 in build/eco/src, with its cases"
 	@echo "make eco-test-model, eco-bench, eco-mutants   the same checks on release 1.1's patched sources"
-	@echo "make ci             all of the above that CI runs"
-	@echo "make signoff        release 1.0's levels from RTL to GDS, the ECO of each, a whole sign-off of each ECO'd"
-	@echo "                    level and the project's own checks on them"
+	@echo "make eco12-sources, eco12-test-model, eco12-bench, eco12-mutants   release 1.2's patched sources and checks"
+	@echo "make ci             flow-ci, early and release 1.2's model tests, bench and mutants"
+	@echo "make signoff        release 1.2: release 1.0's levels from RTL to GDS, release 1.1's ECOs, release 1.2's ECO"
+	@echo "                    of the top, a whole sign-off of the 1.1 partition and the 1.2 top, and the own checks"
+	@echo "make signoff-1.1    release 1.1 as released: its ECOs, a whole sign-off of each and the own checks"
 	@echo "make signoff-1.0    release 1.0's levels, a whole sign-off of each and the own checks, as released"
 	@echo "make eco-track_channel, eco-yachats_tr   release 1.1's ECO of each level on release 1.0's routed database"
 	@echo "make eco-checks     the project's own checks on the ECO'd levels; eco-frozen-top, the top's DEF against 1.0's"
@@ -78,7 +83,7 @@ early: $(track_channel_DEF)/3_3_place_gp.def $(yachats_tr_WORK)/synth/netlist.v
 $(track_channel_DEF)/3_3_place_gp.def: $(track_channel_RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci
-ci: test-model bench mutants flow-ci early eco-test-model eco-bench eco-mutants
+ci: flow-ci early eco12-test-model eco12-bench eco12-mutants
 
 # release 1.0: every level from RTL to GDS, a whole sign-off of each (the partition first), then
 # the own checks
@@ -96,8 +101,8 @@ signoff-1.0: $(SIGNOFF_INPUTS)
 # release 1.1: release 1.0's levels rebuilt, the ECO of each on its routed database, a whole
 # sign-off of each ECO'd level (the partition first), then the own checks on them and the flow's own
 # equivalence proof of each ECO'd netlist against the patched RTL
-.PHONY: signoff
-signoff: eco-sources
+.PHONY: signoff-1.1
+signoff-1.1: eco-sources
 	$(MAKE) --no-print-directory eco-track_channel
 	$(MAKE) --no-print-directory eco-yachats_tr
 	status=0; \
@@ -109,4 +114,21 @@ signoff: eco-sources
 	for level in $(LEVELS); do \
 	    $(MAKE) --no-print-directory eco-equivalence-$$level || status=1; \
 	done; \
+	exit $$status
+
+# release 1.2: release 1.0's levels and release 1.1's ECOs rebuilt, release 1.2's ECO of the top on
+# release 1.1's routed top, a whole sign-off of release 1.1's partition and release 1.2's top, the own
+# checks on them, and the flow's own equivalence proof of the ECO'd top against the patched RTL
+.PHONY: signoff
+signoff: eco-sources eco12-sources
+	$(MAKE) --no-print-directory eco-track_channel
+	$(MAKE) --no-print-directory eco-yachats_tr
+	$(MAKE) --no-print-directory eco12-yachats_tr
+	status=0; \
+	for level in $(ECO12_LEVELS); do \
+	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco12-checks || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence-track_channel || status=1; \
+	$(MAKE) --no-print-directory eco12-equivalence-yachats_tr || status=1; \
 	exit $$status
