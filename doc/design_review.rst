@@ -296,3 +296,79 @@ the handoff's rate and the area were worked through and found right.
      - The plan's derivation now has up to 15 buffers and 33 hold and repair cells (at most 90), and says where the
        flops join the scan chains.
      - Frozen check and the goal ``cells_added`` in the partition's ECO sign-off; ``check-scan``.
+
+Review of the re-timing change
+------------------------------
+
+Release 1.2 makes a re-timing pass replay the live accumulator's steps through each dropout. The changed plan was
+reviewed against the requirements alone, by a reviewer with no part in the change, before any of it was built. Its
+findings P1 to P7 follow. The step count of a dropout against its markers (1, 63, 64, 65 and 300 cycles), the 28-cycle
+capture of the valid-output count, the count of 2 after reset, the armed checkpoint, the freeze at an aligned pointer,
+the capacity and pass length, and the order of priors were worked through and found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - high
+     - The plan named the ECO of release 1.2 without a section on it, while release 1.1's section said the top's skew
+       and setup margin left no room for new sclk sinks. The change needs about 990 new flops, and the checkpoint
+       counts in the plan's tables were stale.
+     - Section Release 1.2 as an ECO added: the cells by part, where they are placed, their clock leaves and scan
+       chains, and the figures before and after. The tables give the fifth checkpoint value.
+     - Frozen check and the goal ``cells_added`` of the top's release-1.2 sign-off; ``make eco12-checks``.
+   * - P2
+     - high
+     - A pass with priors whose first output is an erasure: the erasure reaches the prior stage before the first prior
+       is in the FIFO. If only an interpolant waited for a prior, the erasure would take none, and every later prior
+       would meet the wrong symbol, with one prior left over for the next pass.
+     - Every output that takes a prior (interpolant, erasure or padding) stalls the engine on an empty FIFO. The plan
+       said so only for interpolants.
+     - Bench run ``retime_dropouts``: passes with priors over dropouts, and an erasure that meets an empty FIFO.
+   * - P3
+     - high
+     - The count behind ``SEG_VALID`` runs from ``srst_n``. A decoder reset alone (``drst_n``) drops the outputs that
+       arrive while it lasts, about 24 for a 10-cycle reset, and the decoder cannot count them; after ``srst_n`` alone
+       the decoder sees only a gap in the outputs.
+     - Not fixed. The plan and the ports document say that the decoder counts from ``srst_n``, which the chip's reset
+       control asserts, and that after a decoder reset alone passes cannot be placed until the next ``srst_n``. A count
+       that restarts with ``drst_n`` would have to be kept on dclk behind the pair registers. Open.
+     - Bench run ``retime_dropouts`` checks ``SEG_VALID`` against the model's count, which includes the outputs lost
+       in its ``drst_n`` case.
+   * - P4
+     - medium
+     - After a dropout of 300 cycles both accumulators resume 0.485 symbol from the signal's phase at -0.5% speed, in
+       the detector's dead zone, so the engine's loop and the live loop can settle on neighbouring instants and the
+       count differs by one for the rest of the segment. The plan claimed alignment without this condition.
+     - The plan states the case, and the model's alignment study and the bench measure how often outputs line up.
+     - ``model/alignment_study.py``; ``FIGURE rt_aligned_pct`` of run ``retime_dropouts``.
+   * - P5
+     - medium
+     - A dropout of one cycle after every sample leaves 3,072 samples in a full buffer, against the requirements'
+       6,144.
+     - Stated in the plan as a departure, with its reason: each marker stands for a step that the pass must replay,
+       and the word has no spare bit.
+     - Bench run ``retime_dropouts``: a buffer filled with one-cycle dropouts, and one more.
+   * - P6
+     - low
+     - The plan said in one place that the writer pads a partial word after 64 cycles in general. Padded while
+       recording, the zeros would read as samples.
+     - Padding happens only on the way to a freeze, as before. The sentence is corrected.
+     - Bench run ``retime_dropouts``: a 300-cycle dropout that leaves a partial word while the track records.
+   * - P7
+     - low
+     - No test of ``TRACK_OFF`` while recording, of a freeze less than 28 cycles after a checkpoint, of a sample of
+       -128 in a pass, or of P2's case.
+     - Added to the bench.
+     - Bench run ``retime_dropouts``.
+   * - C5, E2
+     - must fix, medium
+     - A pass lined up with the live stream only up to the segment's first dropout.
+     - Closed by release 1.2: the pass replays the dropouts' steps and gives the live stream's erasures.
+     - Bench run ``retime_dropouts`` (passes on release 1.2, fails on release 1.1).

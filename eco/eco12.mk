@@ -60,3 +60,18 @@ $(yachats_tr_ECO12_SYNTH)/netlist.v: $(call stamp,yachats_tr_eco12_synth)
 
 .PHONY: eco12-synth-yachats_tr
 eco12-synth-yachats_tr: $(yachats_tr_ECO12_SYNTH)/netlist.v
+
+# The new run against release 1.1's RTL: release 1.2's RTL patch undone on the patched copy, which
+# must then fail retime_dropouts, while the copy itself passes it
+ECO12_BEFORE_DIR = build/eco12/bench/release-1.1
+
+.PHONY: eco12-against-1.1
+eco12-against-1.1: $(ECO12_SRC)/done
+	rm -rf $(ECO12_BEFORE_DIR) && mkdir -p $(ECO12_BEFORE_DIR)/patched $(ECO12_BEFORE_DIR)/undone
+	cp -r $(ECO12_SRC)/rtl $(ECO12_BEFORE_DIR)/patched/ && cp -r $(ECO12_SRC)/rtl $(ECO12_BEFORE_DIR)/undone/
+	patch -d $(ECO12_BEFORE_DIR)/undone -R -p1 -s --no-backup-if-mismatch < eco/release-1.2/01-retiming-rtl.patch
+	{ echo "Release 1.1's RTL: release 1.2's RTL patch undone."; \
+	  cd $(ECO12_BEFORE_DIR) && diff -ru patched/rtl undone/rtl | sed -e 's|^--- patched/|--- a/|' -e 's|^+++ undone/|+++ b/|'; \
+	  true; } > $(ECO12_BEFORE_DIR)/release-1.1-rtl.patch
+	$(MAKE) --no-print-directory eco-faults -o $(ECO12_SRC)/done ECO_SRC=$(ECO12_SRC) FAULT_DIR=$(ECO12_BEFORE_DIR)/runs \
+	    FAULT_PATCHES=$(abspath $(ECO12_BEFORE_DIR)/release-1.1-rtl.patch) FAULT_RUNS=retime_dropouts
