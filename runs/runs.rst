@@ -237,3 +237,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 252,238 / 741,389
+   * - 021-retiming-bench
+     - 01e519b
+     - top
+     - model, bench, faults and mutants of release 1.2 on the patched sources
+     -
+     -
+     -
+     -
+     -
+     - 700,988 (synthesis)
