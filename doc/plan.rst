@@ -910,6 +910,55 @@ and the top needs only the new timing views and GDS. The top's ECO therefore rep
 sclk sink, since its skew (0.742 ns against the limit of 0.8 ns) and its tightest setup path (+0.058 ns) leave no room
 for a new branch of the tree.
 
+Release 1.2 as an ECO
+---------------------
+
+Release 1.1 is signed off, so release 1.2 is built the same way: its RTL, model and bench changes are patches in
+``eco/release-1.2``, applied after release 1.1's to a copy of the project, and the top's ECO is a scripted stage on
+release 1.1's routed top. The partition is release 1.1's, with its database, views and GDS. Releases 1.0 and 1.1 still
+rebuild from their own files.
+
+The change is larger than release 1.1's, and it is made by a tool of the project's own, ``flow/eco/netlist_patch.py``,
+rather than cell by cell. It reads the routed top's netlist and the synthesized netlist of the patched RTL into one
+graph, with the registers (matched by name), ports and macro pins as common inputs, and finds which nets of the two
+are equal, by simulation first and then by proof. A register, macro pin or port whose input function changed is a
+changed sink. Where one changed net feeds many unchanged next-state functions, it is a patch point: the routed net's
+loads move to a new net with the new function, and the rest of the logic stays. The engine's ``stall`` is the main
+one, since its new erasure term reaches about 1,800 registers through their enables. What no patch point covers is
+copied from the new netlist as a cone, down to routed nets of the same function. Cells that then drive nothing are
+removed. The tool checks its edit by simulation and proof of every sink before the layout is touched, and the ECO'd
+top is proved equivalent to the patched RTL at the end.
+
+The edit of release 1.2 (synthesis of the patched top against release 1.1's routed top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cells
+   * - New registers: per track 192 checkpoint counts, 16 valid-output count, 16 ``SEG_VALID``, 7 gap counter and
+       11 for arming and the 28-cycle capture; 30 in the engine (erasure line, fed and free-step flags)
+     - 998
+   * - Their logic: count muxes and incrementers, the 12-to-1 selects of ``SEG_VALID``, marker and clamp logic, the
+       erasure line's terms, the register read mux
+     - about 3,250
+   * - Patch points (71): the engine's ``stall`` and ``detector_emit``, each writer's ``checkpoint_save``, ``record``
+       and its pack-register selects
+     - about 185
+   * - Cones of 170 changed registers without a patch point (pack registers, read data, the engine's accumulator)
+     - about 700
+   * - **Added by the edit**
+     - **5,148**
+   * - Removed, the dead cells of the replaced cones
+     - 755
+
+The 998 registers take about 66,000 um2 as scan flops and their logic about 25,000 um2, 13% of the top's cell area,
+in the free sites beside the logic that they join: each writer's counts beside its checkpoints, the engine's erasure
+line beside its interpolator. Every cell of release 1.1 keeps its place. The new registers hang on leaves of the trees
+that clock their neighbours (sclk for the writers, the engine's gated clock for its line), with new leaf buffers where
+a leaf has no fanout to spare, and join the scan chains of their own tree. The clock leaves, the scan chains and the
+repair after routing add cells of their own, so the sign-off's goal for the cells that the ECO adds is FIGURE_TBD.
+
 Verification
 ------------
 
@@ -944,7 +993,12 @@ cycle after it ends. It checks every pass output bit for bit against the model, 
 that meets the wrong symbol changes the pass's decisions, checks ``SEG_VALID`` against the valid soft outputs that it
 received, and prints ``FIGURE rt_aligned_pct``, the share of pass outputs whose symbol instant is that of the live
 output in the same position (within half a symbol). It also writes ``NOMINAL`` and ``GAIN`` while erasures drain and
-checks the outcome against the model (design review, E3). The run fails on release 1.1's RTL.
+checks the outcome against the model (design review, E3). A third session covers the design review's corner cases:
+``TRACK_OFF`` set while a track records, a freeze less than 28 cycles after a checkpoint, a sample of -128 in a
+replayed segment, an erasure of a pass with priors that meets an empty prior FIFO, and a 300-cycle dropout whose
+markers leave a partial word while the track records. The run fails on release 1.1's RTL. To keep the bench at twelve
+runs, release 1.2 runs the scan capture check at the end of the run ``registers``, after a reset of its own. The
+deliberate faults of ``tests/faults/release-1.2`` (``make eco12-faults``) must each make the run fail.
 
 Sign-off is the ``signoff`` command at both levels, with configurations ``signoff/track_channel.toml`` and
 ``signoff/yachats_tr.toml`` for release 1.0 and ``signoff/track_channel_eco.toml`` and ``signoff/yachats_tr_eco.toml``

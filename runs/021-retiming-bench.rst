@@ -102,7 +102,8 @@ bit, the marker term of ``quiet``, ``has_sample`` never reset, the wait of ``SEG
 checkpoint count bit depends on the parity of a freeze cycle, which the ring's timing sets, so a change to the bench's
 ring timing could let it survive again. One branch of the new RTL is never reached: ``SEG_VALID`` taking the count in
 the cycle of the freeze itself. A segment's first checkpoint is less than 28 cycles old at a freeze only when it is
-checkpoint 0 after a resume, whose word starts with a sample, and a freeze then falls seven cycles off the count's
-cycle, so the branch is unreachable.
+checkpoint 0 after a resume, whose word starts with a sample. Bytes then come every cycle until a gap passes 64
+cycles, so the pack register is empty only 8, 16 or 24 cycles after the checkpoint, or after the 64-cycle timeout,
+never in the 28th cycle, and the branch is unreachable.
 
 Not run here: gate-level simulation of release 1.2 (sign-off's gatesim runs on the ECO'd top).
