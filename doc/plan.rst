@@ -957,7 +957,10 @@ in the free sites beside the logic that they join: each writer's counts beside i
 line beside its interpolator. Every cell of release 1.1 keeps its place. The new registers hang on leaves of the trees
 that clock their neighbours (sclk for the writers, the engine's gated clock for its line), with new leaf buffers where
 a leaf has no fanout to spare, and join the scan chains of their own tree. The clock leaves, the scan chains and the
-repair after routing add cells of their own, so the sign-off's goal for the cells that the ECO adds is FIGURE_TBD.
+repair after routing add cells of their own: a leaf buffer for every eight new registers at the library's fanout limit
+(at most 125), buffers for the 998 new loads on the reset and scan-enable nets (at most 250), and hold, repair and
+antenna cells for the new paths, which we allow at most 477. The sign-off's goal for the cells that the ECO adds is
+therefore at most 6,000.
 
 Verification
 ------------
