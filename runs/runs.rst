@@ -247,3 +247,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      -
      -
      - 700,988 (synthesis)
+   * - 022-top-eco-route
+     -
+     - top
+     - failed: detailed route of the ECO left 4,113 to 8,582 violations in the SRAM column
+     - 
+     -
+     -
+     - 3,716
+     - 4,113
+     -
