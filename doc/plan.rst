@@ -929,6 +929,9 @@ copied from the new netlist as a cone, down to routed nets of the same function.
 removed. The tool checks its edit by simulation and proof of every sink before the layout is touched, and the ECO'd
 top is proved equivalent to the patched RTL at the end.
 
+Where a routed cell computes a changed register's next state with the same function as the new netlist's cell, the
+cell stays and only its differing pins move, which keeps the buffer writers' pack logic in the SRAM channels as it is.
+
 The edit of release 1.2 (synthesis of the patched top against release 1.1's routed top):
 
 .. list-table::
@@ -939,18 +942,15 @@ The edit of release 1.2 (synthesis of the patched top against release 1.1's rout
    * - New registers: per track 192 checkpoint counts, 16 valid-output count, 16 ``SEG_VALID``, 7 gap counter and
        11 for arming and the 28-cycle capture; 30 in the engine (erasure line, fed and free-step flags)
      - 998
-   * - Their logic: count muxes and incrementers, the 12-to-1 selects of ``SEG_VALID``, marker and clamp logic, the
-       erasure line's terms, the register read mux
-     - about 3,250
-   * - Patch points (71): the engine's ``stall`` and ``detector_emit``, each writer's ``checkpoint_save``, ``record``
-       and its pack-register selects
-     - about 185
-   * - Cones of 170 changed registers without a patch point (pack registers, read data, the engine's accumulator)
-     - about 700
+   * - Their logic, the patch points (71, the engine's ``stall`` and ``detector_emit`` and each writer's
+       ``checkpoint_save`` and ``record`` among them), the new functions of 503 moved pins (the pack registers'
+       selects, data and pads among them) and 19 copied cones (``fill_q``, two ``pack_q``, three bits of the
+       engine's ``acc``, the read data)
+     - 3,810
    * - **Added by the edit**
-     - **5,148**
-   * - Removed, the dead cells of the replaced cones
-     - 755
+     - **4,808**
+   * - Removed, the dead cells of the replaced logic
+     - 342
 
 The 998 registers take about 66,000 um2 as scan flops and their logic about 25,000 um2, 13% of the top's cell area,
 in the free sites beside the logic that they join: each writer's counts beside its checkpoints, the engine's erasure
@@ -959,8 +959,8 @@ that clock their neighbours (sclk for the writers, the engine's gated clock for 
 a leaf has no fanout to spare, and join the scan chains of their own tree. The clock leaves, the scan chains and the
 repair after routing add cells of their own: a leaf buffer for every eight new registers at the library's fanout limit
 (at most 125), buffers for the 998 new loads on the reset and scan-enable nets (at most 250), and hold, repair and
-antenna cells for the new paths, which we allow at most 477. The sign-off's goal for the cells that the ECO adds is
-therefore at most 6,000.
+antenna cells for the new paths, which we allow up to 800. The sign-off's goal for the cells that the ECO adds is
+therefore at most 6,000 (4,808 + 125 + 250 + 800 = 5,983).
 
 Verification
 ------------
