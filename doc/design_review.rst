@@ -182,9 +182,10 @@ accepted. The findings C1 to C14 follow.
    * - C5
      - must fix
      - The engine reads the buffer without the dropouts, so its accumulator still sees a phase jump at each one.
-     - Not fixed. The buffer has no spare bit to mark a dropout, and a pass rests on the checkpoint loop state as
-       before. Open.
-     - Bench runs ``retime``, ``speed_fast`` and ``speed_slow`` compare the engine with the model as it stands.
+     - Closed by release 1.2: the buffer records a marker byte for each step that the live accumulator takes
+       without a sample (samples are clamped to -127..127 to free the code), and the engine steps its own
+       accumulator at each marker.
+     - Bench run ``retime_dropouts`` (run 021), which fails on release 1.1's RTL.
    * - C6
      - should fix
      - The first interpolants after a dropout use window samples from before it, and their timing errors disturb the
@@ -269,10 +270,11 @@ the handoff's rate and the area were worked through and found right.
      - A pass over a segment with a dropout of 40 cycles: the engine is left 0.6 symbol from the live accumulator and
        settles on the neighbouring instant, so its outputs after the dropout are offset by one from the live detected
        ones. The plan claimed they line up.
-     - The plan now says that a pass lines up with the live stream only up to the segment's first dropout, and that the
-       offset after each dropout is -1, 0 or +1. The engine is unchanged (C5 stays open).
-     - Bench runs compare every pass bit for bit with the model, passes over dropouts included (``speed_fast``, pass 0
-       over dropouts of 37 and 41 cycles).
+     - In release 1.1 the plan said that a pass lines up with the live stream only up to the segment's first dropout.
+       Release 1.2 closes it: a pass replays each dropout's steps with their erasures, and its k-th output stands for
+       the live stream's k-th valid output of the segment while the two loops stay within half a symbol (P4).
+     - Bench runs compare every pass bit for bit with the model, passes over dropouts included; run
+       ``retime_dropouts`` measures the alignment (``rt_aligned_pct`` 93.1, run 021).
    * - E3
      - low
      - A ``NOMINAL`` write during the drain reaches the advance at a drain edge, where release 1.0 took it when samples
@@ -371,4 +373,4 @@ the capacity and pass length, and the order of priors were worked through and fo
      - must fix, medium
      - A pass lined up with the live stream only up to the segment's first dropout.
      - Closed by release 1.2: the pass replays the dropouts' steps and gives the live stream's erasures.
-     - Bench run ``retime_dropouts`` (passes on release 1.2, fails on release 1.1).
+     - Bench run ``retime_dropouts`` (run 021: passes on release 1.2, fails on release 1.1).
