@@ -257,3 +257,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 3,716
      - 4,113
      -
+   * - 023-top-eco-east
+     - 3f19a3b
+     - top
+     - failed: ECO detailed route left 3,253 violations at two channel mouths
+     - -1.66 (global-route estimate)
+     -
+     -
+     - 1,500
+     - 3,253
+     -
