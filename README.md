@@ -6,7 +6,9 @@ which runs at half the sample rate. When the decoder fails on a segment, a share
 6,144-sample buffer with the decoder's priors. The design is four hardened copies of the partition `track_channel`
 under the top `yachats_tr`, which holds the twelve sample-buffer SRAMs, the re-timing engine, the handoff to the
 decoder clock and the register ring. Release 1.1 adds an erasure, a soft output of zero reliability, for every symbol
-instant that falls in a dropout, built as a functional ECO on release 1.0's routed databases.
+instant that falls in a dropout, built as a functional ECO on release 1.0's routed databases. Release 1.2, in work,
+makes a re-timing pass give the decoder the live stream's outputs across dropouts, erasures included, as a
+functional ECO of the top on release 1.1's routed top.
 
 ![yachats_tr routed](doc/images/yachats_tr_routed.png)
 
@@ -95,6 +97,33 @@ Open, each listed in `signoff/pending`, the design review or the run records:
   the datapath gate's enable (+0.443 ns), which gained the OR of the erasure line.
 - Power with idle tracks was not measured again for release 1.1 (release 1.0: 14.9 mW, run 014).
 
+## Release 1.2 (in work)
+
+Release 1.2 makes a re-timing pass line up with the live stream across dropouts (plan, Sample buffer and Re-timing
+engine). The buffer records a marker byte for each step that the live accumulator takes without a sample (samples are
+stored clamped to -127..127, which frees the code 0x80), and the engine steps its own accumulator at each marker, so
+the pass gives an erasure wherever its accumulator carries there. Each checkpoint also keeps the count of valid soft
+outputs before it, which the new register `SEG_VALID` gives, so the decoder can place a pass in the stream that it
+received. The partition is release 1.1's.
+
+Release 1.1 is signed off, so release 1.2 is built the same way: its RTL, model and bench changes are patches in
+`eco/release-1.2`, applied after release 1.1's to a copy in `build/eco12/src` (`make eco12-sources`), and the top's
+change is a scripted ECO stage on release 1.1's routed top (`make eco12-yachats_tr`). The edit list comes from the
+project's own netlist-difference tool, `flow/eco/netlist_patch.py`, which finds patch points and pins to move on the
+routed top and proves every register's next state against the new RTL's synthesis before the layout is touched.
+
+State at this commit:
+
+- Done: the plan, the ports document and the integration notes for release 1.2, their design review (findings P1 to
+  P7, C5 and E2 closed), the RTL, model and bench patches, and the bench run `retime_dropouts`, which passes on
+  release 1.2 and fails on release 1.1's RTL (`make eco12-against-1.1`); fourteen deliberate faults of the new logic,
+  all caught (`make eco12-faults`); coverage and mutants of release 1.2's top (run 021). CI checks release 1.2's
+  sources.
+- Not done: the top's ECO does not route yet. The edit adds 4,808 cells and removes 342, and its detailed route
+  ends with 3,253 violations at the mouths of two SRAM pin channels (runs 022 and 023), so release 1.2 has no routed
+  top, no sign-off verdict, no equivalence proof of the ECO'd top, no hold report, power table or hand-off views, and
+  no release run yet. `make signoff` therefore stops at the ECO stage.
+
 ## Release 1.1
 
 Release 1.1 gives the decoder one soft output for every symbol instant. A symbol whose instant falls in a dropout,
@@ -133,18 +162,20 @@ start from the same databases.
 
 ## Using it
 
-CI runs `make ci` (through `.ci/run`, which installs what it uses): the reference model's tests, `signoff run --only
-lock,design,bench` and `--only coverage,mutants` at both levels, the partition's flow through global placement with its
-constraint, macro and supply checks, the floorplan and scan check and an equivalence proof of its netlist, `signoff
-run --early` at both levels, and then the model's tests and `--only lock,design,bench` and `--only coverage,mutants` of
-both ECO configurations on release 1.1's patched sources. `make signoff` rebuilds release 1.0's levels from RTL to GDS,
-applies the ECO of each, runs `signoff run` whole on each ECO'd level (the partition first), and then the project's
-own checks on them (`make eco-checks`, `make eco-frozen-top`). After it, `make handoff` writes the hand-off views of
-both releases, release 1.0's into `build/handoff/LEVEL/` and release 1.1's into `build/handoff_eco/LEVEL/` (GDS, LEF,
-Liberty at three corners, netlist, SPEF, SDC of each mode), and `make check-views` checks them. These views are built,
-never committed. `make eco-hold-report`, `make eco-power-table` and `make eco-faults` give the figures of the hold
-report and the run records; `make help` lists every target. Each flow stage saves its database under `build/flow/`
-and is rebuilt when the content of its inputs changes, not their dates.
+CI runs `make ci` (through `.ci/run`, which installs what it uses): the partition's flow through global placement
+with its constraint, macro and supply checks, the floorplan and scan check and an equivalence proof of its netlist,
+`signoff run --early` at both levels, and then, on release 1.2's patched sources, the reference model's tests and
+`signoff run --only lock,design,bench` and `--only coverage,mutants` of release 1.1's partition and release 1.2's
+top. `make signoff` rebuilds release 1.0's levels from RTL to GDS, applies release 1.1's ECO of each and release 1.2's
+ECO of the top, runs `signoff run` whole on release 1.1's partition and release 1.2's top, and then the project's own
+checks on them (`make eco12-checks`) and the flow's equivalence proofs. `make signoff-1.1` and `make signoff-1.0`
+keep the earlier releases as released. After it, `make handoff` writes the hand-off views, release 1.0's into
+`build/handoff/LEVEL/`, release 1.1's into `build/handoff_eco/LEVEL/` and release 1.2's top into
+`build/handoff_eco12/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode), and `make check-views`
+checks them. These views are built, never committed. `make eco-hold-report`, `make eco-power-table`, `make
+eco-faults` and their `eco12-` twins give the figures of the hold report and the run records; `make help` lists
+every target. Each flow stage saves its database under `build/flow/` and is rebuilt when the content of its inputs
+changes, not their dates.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in `tools/README.rst`,
 which says which tool runs each step. Only a run that ends in SIGNOFF PASS is signed off.
@@ -154,13 +185,13 @@ which says which tool runs each step. Only a run that ends in SIGNOFF PASS is si
 | Folder | Contents |
 | --- | --- |
 | `doc/` | specification, interface, design review, hold report, integration notes, pictures |
-| `eco/` | release 1.1's patches to the RTL, model, bench and checks, and the make rules that apply them |
+| `eco/` | release 1.1's and release 1.2's (`eco/release-1.2`) patches to the RTL, model, bench and checks, and the make rules that apply them |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model, loop check and channel generator; `tests/cases/` holds its generated cases |
 | `tb/` | top-level testbench |
-| `tests/` | the model's tests, the generated cases, and deliberate faults of the erasure logic (`tests/faults/`) |
+| `tests/` | the model's tests, the generated cases, and deliberate faults of the erasure logic (`tests/faults/`) and of release 1.2's logic (`tests/faults/release-1.2/`) |
 | `constraints/` | SDC by level and mode |
-| `flow/` | flow configuration and hook scripts by level, the hand-off views, and release 1.1's ECO stages (`flow/eco/`) |
+| `flow/` | flow configuration and hook scripts by level, the hand-off views, release 1.1's and release 1.2's ECO stages and the netlist-difference tool (`flow/eco/`) |
 | `tools/` | which tool runs each step, and the tool-specific scripts |
 | `scripts/` | the project's own checks and report scripts |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
