@@ -931,6 +931,9 @@ top is proved equivalent to the patched RTL at the end.
 
 Where a routed cell computes a changed register's next state with the same function as the new netlist's cell, the
 cell stays and only its differing pins move, which keeps the buffer writers' pack logic in the SRAM channels as it is.
+A routed net may also stand in for a new one where the two differ only in cases that no sink can see: the engine's
+marker compare reads the routed byte into ``x0_q``, which equals the fed byte whenever a byte is fed, the only case in
+which the compare is used, instead of a second copy of the read-word select in the channels.
 
 The edit of release 1.2 (synthesis of the patched top against release 1.1's routed top):
 
@@ -946,9 +949,9 @@ The edit of release 1.2 (synthesis of the patched top against release 1.1's rout
        ``checkpoint_save`` and ``record`` among them), the new functions of 503 moved pins (the pack registers'
        selects, data and pads among them) and 19 copied cones (``fill_q``, two ``pack_q``, three bits of the
        engine's ``acc``, the read data)
-     - 3,810
+     - 3,567
    * - **Added by the edit**
-     - **4,808**
+     - **4,565**
    * - Removed, the dead cells of the replaced logic
      - 342
 
@@ -960,7 +963,7 @@ a leaf has no fanout to spare, and join the scan chains of their own tree. The c
 repair after routing add cells of their own: a leaf buffer for every eight new registers at the library's fanout limit
 (at most 125), buffers for the 998 new loads on the reset and scan-enable nets (at most 250), and hold, repair and
 antenna cells for the new paths, which we allow up to 800. The sign-off's goal for the cells that the ECO adds is
-therefore at most 6,000 (4,808 + 125 + 250 + 800 = 5,983).
+therefore at most 6,000 (4,565 + 125 + 250 + 800 = 5,740, with room for the clock twigs).
 
 Verification
 ------------
