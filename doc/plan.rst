@@ -957,7 +957,10 @@ The edit of release 1.2 (synthesis of the patched top against release 1.1's rout
 
 The 998 registers take about 66,000 um2 as scan flops and their logic about 25,000 um2, 13% of the top's cell area,
 in the free sites beside the logic that they join: each writer's counts beside its checkpoints, the engine's erasure
-line beside its interpolator. Every cell of release 1.1 keeps its place. The new registers hang on leaves of the trees
+line beside its interpolator. No new cell goes into the SRAM column or its pin channels, whose routing release 1.1 has nearly filled: a placement
+blockage west of x = 1,830 um keeps the placer out, because new writer logic placed at the mean of its pins lands over
+the SRAMs, between the partitions' outputs and the east column (runs 022 and 023). Every cell of release 1.1 keeps its
+place. The new registers hang on leaves of the trees
 that clock their neighbours (sclk for the writers, the engine's gated clock for its line), with new leaf buffers where
 a leaf has no fanout to spare, and join the scan chains of their own tree. The clock leaves, the scan chains and the
 repair after routing add cells of their own: a leaf buffer for every eight new registers at the library's fanout limit
