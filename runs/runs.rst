@@ -267,3 +267,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 1,500
      - 3,253
      -
+   * - 024-top-eco-reuse
+     - e736618
+     - top
+     - failed: ECO detailed route left 52 violations and 25 antenna violations at one channel mouth
+     - -2.585 (global-route estimate)
+     -
+     -
+     - 566
+     - 52
+     -
