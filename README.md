@@ -119,10 +119,15 @@ State at this commit:
   release 1.2 and fails on release 1.1's RTL (`make eco12-against-1.1`); fourteen deliberate faults of the new logic,
   all caught (`make eco12-faults`); coverage and mutants of release 1.2's top (run 021). CI checks release 1.2's
   sources.
-- Not done: the top's ECO does not route yet. The edit adds 4,808 cells and removes 342, and its detailed route
-  ends with 3,253 violations at the mouths of two SRAM pin channels (runs 022 and 023), so release 1.2 has no routed
-  top, no sign-off verdict, no equivalence proof of the ECO'd top, no hold report, power table or hand-off views, and
-  no release run yet. `make signoff` therefore stops at the ECO stage.
+- Not done: the top's ECO does not route clean yet. Its edit list adds 3,567 cells and 998 registers and removes 342
+  (every register's next state proved against the new RTL's synthesis), and the stage's detailed route stops at 52
+  violations and 25 antenna violations at the mouth of the pin channel between track 2's and track 3's SRAMs, with
+  setup at -2.585 ns in the global-route estimate (runs 022 to 024). Release 1.2 therefore has no routed top, no
+  sign-off verdict, no equivalence proof of the ECO'd top, no hold report, power table or hand-off views, and no
+  release run yet, and `make signoff` stops at the ECO stage.
+- Release 1.1's top `tool:` rows were tried again with signoff 1.6d (`--only frozen,goals` of
+  `signoff/yachats_tr_eco.toml`): the frozen check still stops with "frozen.start is the final layout itself", so the
+  rows stand as the record of release 1.1.
 
 ## Release 1.1
 
