@@ -50,8 +50,26 @@ overflow on this list (255 and 277 tracks against 95 for the stage as it is), be
 inputs from new buffers in the east column; it is not in the stage.
 
 Not reached: the setup and hold sessions, fill, GDS, DEF, timing on extracted wires, the equivalence proof and
-sign-off. The global-route estimate of setup (-2.585 ns) is far beyond what the sizing-only sessions of release 1.1's
-top ECO can recover, and its paths have not been read yet.
+sign-off.
+
+Setup paths. The failed layout was timed at the slow corner with global-route parasitics and ideal clocks
+(``estimate_parasitics -global_routing``): the worst setup slack is -2.073 ns, at the engine's ``x0_valid_q``
+(-2.073), ``sample_fed_q`` (-2.019) and ``free_step_q`` (-1.837), then a writer's ``valid_count_q`` (-0.448). The
+worst path::
+
+    u_engine.step_q[1]/Q                 0.384
+    ... read-word byte select            6.645   (the routed data into x0_q, which has +0.578 ns at x0_q itself)
+    eco12_g705 .. eco12_g709             7.593   marker compare, nand3, nor4, nand2
+    load_slew21266, load_slew21267       8.151   to the engine's flags
+    eco12_g710, _43934_                  8.633   x0_valid_q/D, required 6.560
+
+The RTL asks for the marker compare in the same cycle as the byte select, behind the 6.6 ns that the select already
+takes in the routed top, so the path misses by 2 ns whatever the layout does. Synthesis alone had not shown it (run
+021: none of its 400 worst endpoints was new). The RTL must take the compare out of that cycle: register the fed byte
+into ``x0_q`` as now, with a flag that a byte was fed, and form ``x0_valid`` and the free step from ``x0_q`` and that
+flag in the next cycle, which keeps every cycle of the engine's pipeline as it is. The compare then reads ``x0_q`` in
+the east column, so it taps nothing in the channels either. The writers' ``valid_count_q`` paths (-0.448 ns) come
+from a 16-bit count placed far from its ``soft_valid`` input.
 
 Next: take track 3's partition outputs to the east column over the SRAM above rather than through the channel, give
 each split net its own buffer at the mouth instead of one a band, keep Metal5 jogs off the SRAM edges at that mouth,

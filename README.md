@@ -122,7 +122,9 @@ State at this commit:
 - Not done: the top's ECO does not route clean yet. Its edit list adds 3,567 cells and 998 registers and removes 342
   (every register's next state proved against the new RTL's synthesis), and the stage's detailed route stops at 52
   violations and 25 antenna violations at the mouth of the pin channel between track 2's and track 3's SRAMs, with
-  setup at -2.585 ns in the global-route estimate (runs 022 to 024). Release 1.2 therefore has no routed top, no
+  setup at -2.585 ns in the global-route estimate (runs 022 to 024). The setup miss is the RTL's: the engine compares
+  the fed byte with the marker in the same cycle as the read-word byte select, which already takes 6.6 ns in the
+  routed top (run 024), so the compare must move one cycle later, onto ``x0_q``, before the ECO can close. Release 1.2 therefore has no routed top, no
   sign-off verdict, no equivalence proof of the ECO'd top, no hold report, power table or hand-off views, and no
   release run yet, and `make signoff` stops at the ECO stage.
 - Release 1.1's top `tool:` rows were tried again with signoff 1.6d (`--only frozen,goals` of
