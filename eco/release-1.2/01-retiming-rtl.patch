@@ -341,53 +341,42 @@ diff -ru a/rtl/retiming_engine.sv b/rtl/retiming_engine.sv
      logic       pair_full_q;
      logic [5:0] pair_low_q;
  
-@@ -439,8 +450,12 @@
-     logic [7:0]  x0_q;
-     logic        x0_valid_q;
-     logic [63:0] feed_word;
-+    logic [7:0]  feed_byte;
-+    logic        feed_marker;
+@@ -442,6 +453,7 @@
  
      assign feed_word = read_word[pass_track];
-+    assign feed_byte = feed_word[8*byte_q +: 8];
-+    assign feed_marker = feed_byte == MARKER;
  
++    // x0_valid_q says that a byte was fed into x0_q, sample or marker.
      always_ff @(posedge datapath_clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -450,19 +465,49 @@
              x0_q <= '0;
-             x0_valid_q <= 1'b0;
-         end else if (!stall) begin
--            x0_valid_q <= feeding;
-+            x0_valid_q <= feeding && !feed_marker;
-             if (feeding) begin
--                x0_q <= feed_word[8*byte_q +: 8];
-+                x0_q <= feed_byte;
-+            end
-+        end
-+    end
-+
+@@ -457,28 +469,72 @@
+         end
+     end
+ 
 +    // free steps
-+    // Markers ahead of the segment's first sample are skipped, since the erasures of their steps
-+    // lie before the segment. Each later marker is a step without x0.
++    // The marker is told from the byte once it is in x0_q, a cycle after the read word's byte select,
++    // which takes most of the cycle before it. Markers ahead of the segment's first sample are
++    // skipped, since the erasures of their steps lie before the segment. Each later marker is a step
++    // without x0.
++    logic x0_marker;
++    logic x0_sample;
++    logic free_step;
 +    logic sample_fed_q;
-+    logic free_step_q;
++
++    assign x0_marker = x0_q == MARKER;
++    assign x0_sample = x0_valid_q && !x0_marker;
++    assign free_step = x0_valid_q && x0_marker && sample_fed_q;
 +
 +    always_ff @(posedge datapath_clk or negedge rst_n) begin
 +        if (!rst_n) begin
 +            sample_fed_q <= 1'b0;
-+            free_step_q <= 1'b0;
 +        end else if (first_step) begin
 +            sample_fed_q <= 1'b0;
-+            free_step_q <= 1'b0;
-+        end else if (!stall) begin
-+            free_step_q <= feeding && feed_marker && sample_fed_q;
-+            if (feeding && !feed_marker) begin
-+                sample_fed_q <= 1'b1;
-             end
-         end
-     end
- 
++        end else if (!stall && x0_sample) begin
++            sample_fed_q <= 1'b1;
++        end
++    end
++
      logic [15:0] adv;
 +    logic [15:0] acc;
 +    logic        hold_acc;
@@ -399,7 +388,7 @@ diff -ru a/rtl/retiming_engine.sv b/rtl/retiming_engine.sv
 -    interpolator u_interpolator (
 +    // The accumulator runs freely and reloads its own value in every cycle with neither x0 nor a
 +    // free step, so it moves only where the live one moved.
-+    assign hold_acc = !x0_valid_q && !free_step_q;
++    assign hold_acc = !x0_sample && !free_step;
 +
 +    interpolator #(
 +        .FREE_RUNNING(1'b1)
@@ -407,9 +396,10 @@ diff -ru a/rtl/retiming_engine.sv b/rtl/retiming_engine.sv
          .clk(datapath_clk),
          .rst_n(rst_n),
          .enable(!stall),
-@@ -470,15 +515,26 @@
+         .clear(first_step),
          .x0(x0_q),
-         .x0_valid(x0_valid_q),
+-        .x0_valid(x0_valid_q),
++        .x0_valid(x0_sample),
          .adv(adv),
 -        .load(first_step),
 -        .load_acc(start_phase[pass_track]),
