@@ -931,9 +931,10 @@ top is proved equivalent to the patched RTL at the end.
 
 Where a routed cell computes a changed register's next state with the same function as the new netlist's cell, the
 cell stays and only its differing pins move, which keeps the buffer writers' pack logic in the SRAM channels as it is.
-A routed net may also stand in for a new one where the two differ only in cases that no sink can see: the engine's
-marker compare reads the routed byte into ``x0_q``, which equals the fed byte whenever a byte is fed, the only case in
-which the compare is used, instead of a second copy of the read-word select in the channels.
+A routed net may also stand in for a new one where the two differ only in cases that no sink can see. The engine
+tells a marker from the byte once it is in ``x0_q``, a cycle after the read word's byte select, which takes most of
+the cycle in the routed top (run 024), so the compare neither lengthens that path nor taps the read words in the
+channels.
 
 The edit of release 1.2 (synthesis of the patched top against release 1.1's routed top):
 
@@ -943,17 +944,17 @@ The edit of release 1.2 (synthesis of the patched top against release 1.1's rout
    * - Part
      - Cells
    * - New registers: per track 192 checkpoint counts, 16 valid-output count, 16 ``SEG_VALID``, 7 gap counter and
-       11 for arming and the 28-cycle capture; 30 in the engine (erasure line, fed and free-step flags)
-     - 998
-   * - Their logic, the patch points (71, the engine's ``stall`` and ``detector_emit`` and each writer's
-       ``checkpoint_save`` and ``record`` among them), the new functions of 503 moved pins (the pack registers'
-       selects, data and pads among them) and 19 copied cones (``fill_q``, two ``pack_q``, three bits of the
-       engine's ``acc``, the read data)
-     - 3,567
+       11 for arming and the 28-cycle capture; 29 in the engine (erasure line and the flag of a first sample)
+     - 997
+   * - Their logic, the patch points (the engine's ``stall`` and ``detector_emit`` and each writer's
+       ``checkpoint_save`` and ``record`` among them), the new functions of 453 moved pins (the pack registers'
+       selects, data and pads among them) and 15 copied cones (``fill_q``, ``pack_q``, bits of the engine's ``acc``,
+       the read data)
+     - 3,557
    * - **Added by the edit**
-     - **4,565**
+     - **4,554**
    * - Removed, the dead cells of the replaced logic
-     - 342
+     - 285
 
 The 998 registers take about 66,000 um2 as scan flops and their logic about 25,000 um2, 13% of the top's cell area,
 in the free sites beside the logic that they join: each writer's counts beside its checkpoints, the engine's erasure
@@ -966,7 +967,7 @@ a leaf has no fanout to spare, and join the scan chains of their own tree. The c
 repair after routing add cells of their own: a leaf buffer for every eight new registers at the library's fanout limit
 (at most 125), buffers for the 998 new loads on the reset and scan-enable nets (at most 250), and hold, repair and
 antenna cells for the new paths, which we allow up to 800. The sign-off's goal for the cells that the ECO adds is
-therefore at most 6,000 (4,565 + 125 + 250 + 800 = 5,740, with room for the clock twigs).
+therefore at most 6,000 (4,554 + 125 + 250 + 800 = 5,729, with room for the clock twigs).
 
 Verification
 ------------
