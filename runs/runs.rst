@@ -277,3 +277,13 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 566
      - 52
      -
+   * - 025-marker-on-x0
+     - 2b2de1e
+     - top
+     - RTL: marker compare moved onto x0_q; bench, faults and mutants as in run 021
+     -
+     -
+     -
+     - 570
+     -
+     - 702,454 (synthesis)
