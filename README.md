@@ -119,14 +119,15 @@ State at this commit:
   release 1.2 and fails on release 1.1's RTL (`make eco12-against-1.1`); fourteen deliberate faults of the new logic,
   all caught (`make eco12-faults`); coverage and mutants of release 1.2's top (run 021). CI checks release 1.2's
   sources.
-- Not done: the top's ECO does not route clean yet. Its edit list adds 3,567 cells and 998 registers and removes 342
-  (every register's next state proved against the new RTL's synthesis), and the stage's detailed route stops at 52
-  violations and 25 antenna violations at the mouth of the pin channel between track 2's and track 3's SRAMs, with
-  setup at -2.585 ns in the global-route estimate (runs 022 to 024). The setup miss is the RTL's: the engine compares
-  the fed byte with the marker in the same cycle as the read-word byte select, which already takes 6.6 ns in the
-  routed top (run 024), so the compare must move one cycle later, onto ``x0_q``, before the ECO can close. Release 1.2 therefore has no routed top, no
-  sign-off verdict, no equivalence proof of the ECO'd top, no hold report, power table or hand-off views, and no
-  release run yet, and `make signoff` stops at the ECO stage.
+- Not done: the top's ECO does not route clean yet. With the edit list of run 024 (3,567 cells and 998 registers
+  added, 342 removed, every register's next state proved against the new RTL's synthesis) the stage's detailed route
+  stopped at 52 violations and 25 antenna violations at the mouth of the pin channel between track 2's and track 3's
+  SRAMs, with setup at -2.585 ns in the global-route estimate (runs 022 to 024). That setup miss was the RTL's: the
+  engine compared the fed byte with the marker behind the read word's byte select in one cycle. The compare now reads
+  `x0_q` a cycle later (run 025, bench, faults and mutants unchanged), and the edit list is 3,557 cells, 997
+  registers and 285 removals, not yet routed to the end. Release 1.2 therefore has no routed top, no sign-off
+  verdict, no equivalence proof of the ECO'd top, no hold report, power table or hand-off views, and no release run
+  yet, and `make signoff` stops at the ECO stage.
 - Release 1.1's top `tool:` rows were tried again with signoff 1.6d (`--only frozen,goals` of
   `signoff/yachats_tr_eco.toml`): the frozen check still stops with "frozen.start is the final layout itself", so the
   rows stand as the record of release 1.1.
