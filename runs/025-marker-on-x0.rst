@@ -33,3 +33,10 @@ is as before, and ``free_step_q`` is gone.
 
 ``x0_valid_q`` now keeps release 1.1's next state, so the ECO no longer changes that register, and the compare reads
 ``x0_q`` in the east column. The edit's incremental global route left an overflow of 570.
+
+The stage then ran on the new list (``make eco12-yachats_tr TOOL_THREADS=8``, started at commit 2b2de1e). Its detailed
+route took 34 minutes over four calls (684, 598 and 598 violations after the second to fourth) and stopped with
+598 violations and 13 antenna violations, against 52 and 25 in run 024. Nearly all lie again at the east mouth of the
+channel between tracks 2 and 3 (x = 1,700 to 1,850 um, y = 1,300 to 1,350 um), mostly on Metal4 and Metal5. The
+router's outcome at that mouth varies between edits of nearly the same size, so the mouth itself, not the marker
+compare, is what stops the route now. Nothing after the edit ran.

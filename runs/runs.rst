@@ -280,10 +280,11 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
    * - 025-marker-on-x0
      - 2b2de1e
      - top
-     - RTL: marker compare moved onto x0_q; bench, faults and mutants as in run 021
+     - RTL: marker compare moved onto x0_q; bench, faults and mutants as in run 021; ECO detailed route left 598
+       violations at the track 2/3 channel mouth
      -
      -
      -
      - 570
-     -
+     - 598
      - 702,454 (synthesis)

@@ -125,7 +125,7 @@ State at this commit:
   SRAMs, with setup at -2.585 ns in the global-route estimate (runs 022 to 024). That setup miss was the RTL's: the
   engine compared the fed byte with the marker behind the read word's byte select in one cycle. The compare now reads
   `x0_q` a cycle later (run 025, bench, faults and mutants unchanged), and the edit list is 3,557 cells, 997
-  registers and 285 removals, not yet routed to the end. Release 1.2 therefore has no routed top, no sign-off
+  registers and 285 removals. Its detailed route stopped at 598 violations at the same channel mouth (run 025). Release 1.2 therefore has no routed top, no sign-off
   verdict, no equivalence proof of the ECO'd top, no hold report, power table or hand-off views, and no release run
   yet, and `make signoff` stops at the ECO stage.
 - Release 1.1's top `tool:` rows were tried again with signoff 1.6d (`--only frozen,goals` of
