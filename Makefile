@@ -125,6 +125,7 @@ signoff: eco-sources eco12-sources
 	$(MAKE) --no-print-directory eco-yachats_tr
 	$(MAKE) --no-print-directory eco12-yachats_tr
 	status=0; \
+	$(MAKE) --no-print-directory eco12-frozen-except-check || status=1; \
 	for level in $(ECO12_LEVELS); do \
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$level.toml --out $(SIGNOFF_OUT)/$$level || status=1; \
 	done; \

@@ -179,3 +179,18 @@ eco12-equivalence-yachats_tr: $(yachats_tr_ECO12_RESULTS)/6_final.odb $(yachats_
 	ODB=$< NETLIST=$(yachats_tr_ECO12_EQUIVALENCE)/placed.v $(PNR_RUN) flow/scripts/write_netlist.tcl \
 	    > $(yachats_tr_ECO12_EQUIVALENCE)/netlist.log 2>&1 || { tail -5 $(yachats_tr_ECO12_EQUIVALENCE)/netlist.log; exit 1; }
 	$(call prove_equivalence,yachats_tr,$(yachats_tr_ECO12_EQUIVALENCE)/placed.v,$(yachats_tr_ECO12_EQUIVALENCE)/proof,$(yachats_tr_ECO12_RTL),$(yachats_tr_SYNTH_LIBS),sclk dclk rclk tclk,$(dir $(yachats_tr_ECO12_NETLIST))stages,$(SYNTH_PARAMETERS),$(yachats_tr_BLACKBOXES))
+
+# The [frozen] except list of release 1.2's top: the edit's removed cells and the cells that it moved
+# out of the SRAM pin channels. eco12-frozen-except writes it into the sign-off configuration, and
+# eco12-frozen-except-check fails where the committed list differs from the ECO's.
+yachats_tr_ECO12_MOVED = $(yachats_tr_ECO12_RESULTS)/5_2_edit_moved.txt
+$(yachats_tr_ECO12_MOVED): $(yachats_tr_ECO12_RESULTS)/5_2_edit.odb ;
+yachats_tr_eco12_except = python3 flow/eco/frozen_except.py --edit-list $(yachats_tr_ECO12_RESULTS)/edit_list.json \
+    --moved $(yachats_tr_ECO12_MOVED) --toml signoff/yachats_tr_eco12.toml
+
+.PHONY: eco12-frozen-except eco12-frozen-except-check
+eco12-frozen-except: $(yachats_tr_ECO12_RESULTS)/edit_list.json $(yachats_tr_ECO12_MOVED)
+	$(yachats_tr_eco12_except)
+
+eco12-frozen-except-check: $(yachats_tr_ECO12_RESULTS)/edit_list.json $(yachats_tr_ECO12_MOVED)
+	$(yachats_tr_eco12_except) --check
