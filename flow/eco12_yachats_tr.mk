@@ -32,7 +32,7 @@ $(eval $(call stamp_rule,yachats_tr_eco12_list,flow/eco/netlist_patch.py flow/sc
 $(eval $(call stamp_rule,yachats_tr_eco12,flow/eco12_yachats_tr.mk flow/eco/eco12_yachats_tr_edit.tcl \
     $(yachats_tr_ECO_SCRIPTS)/eco_yachats_tr.tcl $(yachats_tr_ECO_SCRIPTS)/eco_yachats_tr_table.tcl $(yachats_tr_ECO_REPAIR_TCL) \
     flow/scripts/extraction.tcl flow/scripts/report_timing.tcl flow/scripts/route_layers.tcl \
-    flow/scripts/yachats_tr_route_layers.tcl flow/scripts/route_eco.tcl flow/scripts/clock_report.tcl flow/scripts/clock_tree.tcl \
+    flow/scripts/yachats_tr_route_layers.tcl flow/scripts/route_eco.tcl flow/eco/eco12_skew.tcl flow/scripts/clock_report.tcl flow/scripts/clock_tree.tcl \
     constraints/yachats_tr/func.sdc constraints/yachats_tr/shift.sdc))
 
 # the routed top's netlist, the partition's chains and the edit list of the new RTL
@@ -76,8 +76,24 @@ $(yachats_tr_ECO12_RESULTS)/5_2_edit.odb: $(yachats_tr_ECO12_START) $(yachats_tr
 	    DRC_REPORT=$(yachats_tr_ECO12_REPORTS)/5_2_edit_drc.rpt \
 	    $(PNR_RUN) flow/eco/eco12_yachats_tr_edit.tcl > $(yachats_tr_ECO12_LOGS)/5_2_edit.log 2>&1 \
 	    || { tail -20 $(yachats_tr_ECO12_LOGS)/5_2_edit.log; exit 1; }
-	grep -E '^(edit|clock|scan chains|limits|new cells|reset|detailed route|worst slack|time|cells (added|removed))|^  (sg13g2|repair|old)' \
+	grep -E '^(edit|clock|scan chains|limits|new cells|reset|channel relief|detailed route|worst slack|time|cells (added|removed))|^  (sg13g2|repair|old)' \
 	    $(yachats_tr_ECO12_LOGS)/5_2_edit.log
+	{ $(yachats_tr_eco12_edit_check); } || { mv $@ $(basename $@)_unequal.odb; exit 1; }
+
+# The edited layout's netlist against the new RTL's synthesis, by the tool that made the edit list: every
+# register, clock gate, macro and port sink must be equal already, so that the tool finds nothing to
+# edit. The stage's own steps (clock leaves, reset and fanout trees, splits, relief) change the netlist
+# after the edit list, and this is where their mistakes show (run 026).
+yachats_tr_eco12_edit_check = ODB=$@ NETLIST=$(yachats_tr_ECO12_SCRATCH)/edited.v $(PNR_RUN) flow/scripts/write_netlist.tcl \
+        > $(yachats_tr_ECO12_SCRATCH)/edited.log 2>&1 || { tail -5 $(yachats_tr_ECO12_SCRATCH)/edited.log; exit 1; }; \
+    python3 flow/eco/netlist_patch.py --old $(yachats_tr_ECO12_SCRATCH)/edited.v --new $(yachats_tr_ECO12_NETLIST) \
+        $(addprefix --lib ,$(yachats_tr_ECO_LIBS_slow)) $(addprefix --blackbox ,$(SRAM) $(yachats_tr_BLACKBOXES)) \
+        --prefix check_ -o $(yachats_tr_ECO12_SCRATCH)/edited.json > $(yachats_tr_ECO12_SCRATCH)/edited_check.log 2>&1 \
+        || { tail -20 $(yachats_tr_ECO12_SCRATCH)/edited_check.log; exit 1; }; \
+    python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+        left = {k: len(d[k]) for k in ("cells", "registers_new", "registers_changed", "pins_changed", "remove") if d[k]}; \
+        print("edited netlist against the new synthesis:", "equal, nothing left to edit" if not left else f"NOT equal, left to edit: {left}"); \
+        sys.exit(1 if left else 0)' $(yachats_tr_ECO12_SCRATCH)/edited.json
 
 # $(call yachats_tr_eco12_session,KIND,MODE,MARGIN,INPUT,OUTPUT): one repair session of release 1.1's
 # timing ECO. The session repairs only where the margin is missed, and otherwise writes its input again.
@@ -90,20 +106,24 @@ yachats_tr_eco12_session = $(yachats_tr_ECO12_ENV) ODB=$(4) OUTPUT=$(5) \
     sed -n '/^before the/,$$p' $(yachats_tr_ECO12_REPORTS)/eco_$(1)_$(2).log | grep -v '^\['
 
 # The routed top's own skew step (flow/flow.mk) on the edited top: every sclk sink, SRAM clock pins
-# included, within 0.7 ns of the earliest by late arrival at the slow corner. It works in place.
+# included, within 0.7 ns of the earliest by late arrival at the slow corner. It works in place, and
+# flow/eco/eco12_skew.tcl holds every cell that keeps its size.
 $(yachats_tr_ECO12_RESULTS)/5_2_skew.odb: $(yachats_tr_ECO12_RESULTS)/5_2_edit.odb
 	cp $< $(@D)/5_2_skew_work.odb
 	$(yachats_tr_ECO12_ENV) ODB=$(@D)/5_2_skew_work.odb SLOW_LIBS="$(yachats_tr_ECO_LIBS_slow)" \
 	    FAST_LIBS="$(yachats_tr_ECO_LIBS_fast)" SDC=constraints/yachats_tr/func.sdc ECO_KIND=skew ECO_CLOCK=sclk \
 	    ECO_CELL=sg13g2_buf_4 ECO_MARGIN=0.7 ECO_REPAIR_ARGS="$(ECO_TOOL_ARGS)" ECO_MACROS=$(SRAM) \
-	    $(PNR_RUN) flow/scripts/route_eco.tcl > $(yachats_tr_ECO12_REPORTS)/eco_skew_func.log 2>&1 \
+	    $(PNR_RUN) flow/eco/eco12_skew.tcl > $(yachats_tr_ECO12_REPORTS)/eco_skew_func.log 2>&1 \
 	    || { tail -5 $(yachats_tr_ECO12_REPORTS)/eco_skew_func.log; exit 1; }
 	sed -n '/ECO/,$$p' $(yachats_tr_ECO12_REPORTS)/eco_skew_func.log | grep -v '^\['
 	mv $(@D)/5_2_skew_work.odb $@
 
+# The setup sessions size cells to 0.1 ns, so that the slack after them clears the ECO table's 0.05 ns:
+# sized to 0.05 ns, the edited top stopped at +0.046 ns (run 026).
+yachats_tr_ECO12_SETUP_MARGIN = 0.1
 $(yachats_tr_ECO12_RESULTS)/5_2_setup.odb: $(yachats_tr_ECO12_RESULTS)/5_2_skew.odb
-	$(call yachats_tr_eco12_session,setup,func,$(yachats_tr_ECO_SETUP_MARGIN),$<,$@.func)
-	$(call yachats_tr_eco12_session,setup,shift,$(yachats_tr_ECO_SETUP_MARGIN),$@.func,$@.new)
+	$(call yachats_tr_eco12_session,setup,func,$(yachats_tr_ECO12_SETUP_MARGIN),$<,$@.func)
+	$(call yachats_tr_eco12_session,setup,shift,$(yachats_tr_ECO12_SETUP_MARGIN),$@.func,$@.new)
 	rm -f $@.func
 	mv $@.new $@
 
@@ -180,17 +200,47 @@ eco12-equivalence-yachats_tr: $(yachats_tr_ECO12_RESULTS)/6_final.odb $(yachats_
 	    > $(yachats_tr_ECO12_EQUIVALENCE)/netlist.log 2>&1 || { tail -5 $(yachats_tr_ECO12_EQUIVALENCE)/netlist.log; exit 1; }
 	$(call prove_equivalence,yachats_tr,$(yachats_tr_ECO12_EQUIVALENCE)/placed.v,$(yachats_tr_ECO12_EQUIVALENCE)/proof,$(yachats_tr_ECO12_RTL),$(yachats_tr_SYNTH_LIBS),sclk dclk rclk tclk,$(dir $(yachats_tr_ECO12_NETLIST))stages,$(SYNTH_PARAMETERS),$(yachats_tr_BLACKBOXES))
 
-# The [frozen] except list of release 1.2's top: the edit's removed cells and the cells that it moved
-# out of the SRAM pin channels. eco12-frozen-except writes it into the sign-off configuration, and
+# The [frozen] except list of release 1.2's top: the edit's removed cells, the cells that it moved out
+# of the SRAM pin channels, and cells that the sessions resized and the legalizer moved, from the start
+# and final DEFs. eco12-frozen-except writes it into the sign-off configuration, and
 # eco12-frozen-except-check fails where the committed list differs from the ECO's.
 yachats_tr_ECO12_MOVED = $(yachats_tr_ECO12_RESULTS)/5_2_edit_moved.txt
 $(yachats_tr_ECO12_MOVED): $(yachats_tr_ECO12_RESULTS)/5_2_edit.odb ;
+yachats_tr_ECO12_EXCEPT_INPUTS = $(yachats_tr_ECO12_RESULTS)/edit_list.json $(yachats_tr_ECO12_MOVED) \
+    $(yachats_tr_ECO_DEF)/6_final.def $(yachats_tr_ECO12_DEF)/6_final.def
 yachats_tr_eco12_except = python3 flow/eco/frozen_except.py --edit-list $(yachats_tr_ECO12_RESULTS)/edit_list.json \
-    --moved $(yachats_tr_ECO12_MOVED) --toml signoff/yachats_tr_eco12.toml
+    --moved $(yachats_tr_ECO12_MOVED) --start-def $(yachats_tr_ECO_DEF)/6_final.def \
+    --final-def $(yachats_tr_ECO12_DEF)/6_final.def --toml signoff/yachats_tr_eco12.toml
 
 .PHONY: eco12-frozen-except eco12-frozen-except-check
-eco12-frozen-except: $(yachats_tr_ECO12_RESULTS)/edit_list.json $(yachats_tr_ECO12_MOVED)
+eco12-frozen-except: $(yachats_tr_ECO12_EXCEPT_INPUTS)
 	$(yachats_tr_eco12_except)
 
-eco12-frozen-except-check: $(yachats_tr_ECO12_RESULTS)/edit_list.json $(yachats_tr_ECO12_MOVED)
+eco12-frozen-except-check: $(yachats_tr_ECO12_EXCEPT_INPUTS)
 	$(yachats_tr_eco12_except) --check
+
+# The routed picture of release 1.2's top in doc/images: the cells that the ECO added outlined in
+# white, and the release 1.1 buffers that it moved out of the pin channels in yellow.
+.PHONY: eco12-pictures
+eco12-pictures: $(yachats_tr_ECO12_DEF)/6_final.def $(yachats_tr_ECO12_MOVED)
+	mkdir -p build/eco12/pictures
+	awk '/^COMPONENTS/{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" {print $$2}' $(yachats_tr_ECO_DEF)/6_final.def | sort > build/eco12/pictures/start.txt
+	awk '/^COMPONENTS/{on=1; next} /^END COMPONENTS/{on=0} on && $$1 == "-" {print $$2}' $(yachats_tr_ECO12_DEF)/6_final.def | sort > build/eco12/pictures/final.txt
+	comm -13 build/eco12/pictures/start.txt build/eco12/pictures/final.txt | grep -v -E '^(FILLER|TAP|fill|tap|decap|DECAP)' > build/eco12/pictures/added.txt
+	grep -v sg13g2_antennanp $(yachats_tr_ECO12_MOVED) > build/eco12/pictures/moved.txt
+	DEF=$(yachats_tr_ECO12_DEF)/6_final.def LEFS="$(PLATFORM_DIR)/lef/sg13g2_tech.lef $(yachats_tr_SYNTH_LEFS) $(yachats_tr_ECO_VIEW_DIR)/track_channel.lef" \
+	    IMAGE=build/eco12/pictures/yachats_tr.png WIDTH=900 ADDED=build/eco12/pictures/added.txt MOVED=build/eco12/pictures/moved.txt \
+	    DRAW_ADDED=build/eco12/pictures/added.draw DRAW_MOVED=build/eco12/pictures/moved.draw \
+	    $(VIEWER_RUN) flow/eco/eco12_picture.tcl > build/eco12/pictures/yachats_tr.log 2>&1 \
+	    || { tail -5 build/eco12/pictures/yachats_tr.log; exit 1; }
+	grep '^outlined' build/eco12/pictures/yachats_tr.log
+	cp build/eco12/pictures/yachats_tr.png build/eco12/pictures/work.png
+	rm -f build/eco12/pictures/chunk_*
+	split -l 1500 build/eco12/pictures/added.draw build/eco12/pictures/chunk_added_
+	split -l 1500 build/eco12/pictures/moved.draw build/eco12/pictures/chunk_moved_
+	for chunk in build/eco12/pictures/chunk_added_* build/eco12/pictures/chunk_moved_*; do \
+	    case $$chunk in *added*) colour=white;; *) colour=yellow;; esac; \
+	    convert build/eco12/pictures/work.png -fill none -stroke $$colour -strokewidth 1 -draw "$$(cat $$chunk)" \
+	        build/eco12/pictures/work.png || exit 1; \
+	done
+	convert build/eco12/pictures/work.png -colors 128 doc/images/yachats_tr_eco12_routed.png
