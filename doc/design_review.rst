@@ -281,10 +281,11 @@ the handoff's rate and the area were worked through and found right.
        resumed, so the first interpolants after the next sample can differ.
      - Stated in the plan and the ports document as the rule: the advance follows ``NOMINAL`` at every edge that the
        gate passes, drain edges included.
-     - Bench run ``erasures``: dropouts of 65, 92 and 93 cycles on every track at both speed extremes. A ``NOMINAL``
-       or ``GAIN`` write that lands in a drain is not tested: a ring write lands somewhere in a window of about 170
-       cycles, which the 28-cycle drain cannot hold, and the bench compares bit for bit only where every landing gives
-       the same outputs.
+     - Bench run ``erasures``: dropouts of 65, 92 and 93 cycles on every track at both speed extremes. In release 1.1 a
+       ``NOMINAL`` or ``GAIN`` write that lands in a drain was not tested: a ring write lands somewhere in a window of
+       about 170 cycles, which the 28-cycle drain cannot hold. Release 1.2's bench run ``retime_dropouts`` writes
+       ``GAIN`` and ``NOMINAL`` while the erasures of a 300-cycle dropout drain, each after a read that times the
+       ring and before a read of the value written, and checks the outcome against the model (run 021).
    * - E4
      - low
      - Text left from release 1.0: ``PHASE`` "advances until the gate closes", the gate "open 64 cycles", the

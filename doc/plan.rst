@@ -958,16 +958,34 @@ The edit of release 1.2 (synthesis of the patched top against release 1.1's rout
 
 The 998 registers take about 66,000 um2 as scan flops and their logic about 25,000 um2, 13% of the top's cell area,
 in the free sites beside the logic that they join: each writer's counts beside its checkpoints, the engine's erasure
-line beside its interpolator. No new cell goes into the SRAM column or its pin channels, whose routing release 1.1 has nearly filled: a placement
-blockage west of x = 1,830 um keeps the placer out, because new writer logic placed at the mean of its pins lands over
-the SRAMs, between the partitions' outputs and the east column (runs 022 and 023). Every cell of release 1.1 keeps its
-place. The new registers hang on leaves of the trees
-that clock their neighbours (sclk for the writers, the engine's gated clock for its line), with new leaf buffers where
-a leaf has no fanout to spare, and join the scan chains of their own tree. The clock leaves, the scan chains and the
-repair after routing add cells of their own: a leaf buffer for every eight new registers at the library's fanout limit
-(at most 125), buffers for the 998 new loads on the reset and scan-enable nets (at most 250), and hold, repair and
-antenna cells for the new paths, which we allow up to 800. The sign-off's goal for the cells that the ECO adds is
-therefore at most 6,000 (4,554 + 125 + 250 + 800 = 5,729, with room for the clock twigs).
+line beside its interpolator. No new logic goes into the SRAM column or its pin channels, whose routing release 1.1
+has nearly filled: a placement blockage west of x = 1,830 um keeps the placer out, because new writer logic placed at
+the mean of its pins lands over the SRAMs, between the partitions' outputs and the east column (runs 022 and 023).
+
+The pack registers' loads stay in the channels, so their new selects and data still come in from the east column:
+24 new nets into the channel between track 2's and track 3's SRAMs, fewer into the others. Release 1.1 left both
+mouths of that channel full, about 90 wires on each of Metal3 and Metal5 across its 40 um (225 nets across the east
+mouth), and the edit's route failed there in runs 022 to 025. Release 1.1's repair had also put buffers in the
+channels on nets that only pass between a partition and the east column, each taking a track through both mouths of
+its channel. In each channel that the edit brings new nets into, those buffers (input from a partition and every load
+east of the column, or the reverse) move with the antenna cells beside their inputs to the trunk channel, beside the
+partition pin that they serve: 140 buffers and 71 antenna cells. Their nets and sizes stay, and their wires now cross
+the SRAMs on Metal5, which the routed top leaves nearly empty (10 to 12 wires over each SRAM). The edit's own buffers
+for new east loads of a partition output (40) stand beside the pin too, so that the partition drives a short wire and
+the buffer the long one. At global route the east mouth between tracks 2 and 3 then carries 198 nets (212 without the
+move, 201 in release 1.1), and the detailed route is clean in one call (run 026). Every other cell of release 1.1
+keeps its place; the sign-off's frozen table lists the moved and removed cells (``flow/eco/frozen_except.py``).
+
+The new registers hang on leaves of the trees that clock their neighbours (sclk for the writers, the engine's gated
+clock for its line), with new leaf buffers where a leaf has no fanout to spare, and join the scan chains of their own
+tree. Leaves that lie together hang under a twig buffer, which stands beside the loads of the net that feeds it and
+drives the long wire to its leaves itself; the feed is chosen on its arrival plus the twig's and leaf's delays and a
+0.2 ns allowance, so that the new sinks fall inside sclk's 0.8 ns skew (0.743 ns after the ECO, run 027). New leaves are
+at least ``sg13g2_buf_4``, which keeps their registers' clock slew inside the limit. The clock
+leaves, the scan chains and the repair after routing add cells of their own: a leaf buffer for every eight new
+registers at the library's fanout limit (at most 125), buffers for the 998 new loads on the reset and scan-enable nets
+(at most 250), and hold, repair and antenna cells for the new paths, allowed up to 800. The sign-off's goal for the
+cells that the ECO adds is therefore at most 6,000 (4,554 + 125 + 250 + 800 = 5,729, with room for the clock twigs).
 
 Verification
 ------------

@@ -61,3 +61,20 @@ yachats_tr_eco,setup_slack_ns,0.057692
 yachats_tr_eco,synth_cells,27872
 yachats_tr_eco,timed_endpoints,34252
 yachats_tr_eco,wire_length_um,3.01275e+06
+yachats_tr_eco12,bench_latency_cycles,34
+yachats_tr_eco12,bench_rt_aligned_pct,93.1
+yachats_tr_eco12,bench_rt_pass_cycles,6176
+yachats_tr_eco12,bench_soft_per_kcycle,990
+yachats_tr_eco12,cell_area_um2,842366
+yachats_tr_eco12,core_area_um2,4.91909e+06
+yachats_tr_eco12,die_area_um2,5.14088e+06
+yachats_tr_eco12,excepted_endpoints,112
+yachats_tr_eco12,exceptions,14
+yachats_tr_eco12,hold_slack_ns,0.053964
+yachats_tr_eco12,max_delays_ns,71.426
+yachats_tr_eco12,period_ns,7.142
+yachats_tr_eco12,power_mw,88.2409
+yachats_tr_eco12,setup_slack_ns,0.116676
+yachats_tr_eco12,synth_cells,32029
+yachats_tr_eco12,timed_endpoints,39237
+yachats_tr_eco12,wire_length_um,3.45192e+06

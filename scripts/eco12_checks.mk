@@ -22,3 +22,22 @@ ifneq ($(wildcard eco/eco12.mk),)
 handoff: eco12-handoff
 check-views: eco12-check-views
 endif
+
+# Power with idle tracks, which release 1.1 did not measure again: sign-off's power step alone on
+# release 1.1's partition and release 1.2's top, over release 1.0's idle window of the workload run
+# (scripts/power.mk), the top counting each partition at the partition's idle figure. The table fails
+# if the window's ports show samples, a reset or scan mode.
+ECO12_POWER_IDLE = build/power_eco12/idle
+
+.PHONY: eco12-power-idle
+eco12-power-idle: $(ECO12_SRC)/done
+	rm -rf $(ECO12_POWER_IDLE) && mkdir -p $(ECO12_POWER_IDLE)
+	printf 'include = "signoff/track_channel_eco.toml"\nname = "track_channel_eco"\n\n$(power_idle_window)' \
+	    > $(ECO12_POWER_IDLE)/track_channel.toml
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO12_POWER_IDLE)/track_channel.toml --only power --out $(ECO12_POWER_IDLE)/track_channel
+	partition_mw=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(ECO12_POWER_IDLE)/track_channel/report.json) && \
+	printf 'include = "signoff/yachats_tr_eco12.toml"\nname = "yachats_tr_eco12"\n\n$(power_idle_window)%s\n' \
+	    "macro_mw.track_channel = $$partition_mw" > $(ECO12_POWER_IDLE)/yachats_tr.toml
+	$(SIGNOFF) run -j $(SIGNOFF_CORES) $(ECO12_POWER_IDLE)/yachats_tr.toml --only power --out $(ECO12_POWER_IDLE)/yachats_tr
+	$(PYTHON) scripts/power_table.py --idle $(ECO12_POWER_IDLE)/yachats_tr $(ECO12_POWER_IDLE)/track_channel
