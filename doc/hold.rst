@@ -9,6 +9,301 @@ later, and the gate is part of the partition's tree. A path whose launch and cap
 sees the whole latency difference between them as hold slack, so most hold cells sit where paths cross trees or meet
 the SRAMs, whose address and write-data pins need about a nanosecond of hold at the slow corner.
 
+Release 1.2
+-----------
+
+Release 1.2 changes the top alone, as a functional ECO on release 1.1's routed top (runs 026 and 027); the partition
+is release 1.1's, so its figures are those of the sections that follow. The tables of this section are those that
+``make eco12-hold-report`` wrote into ``build/hold_eco12/hold_tables.rst`` from run 027's layouts and sign-off runs,
+as generated.
+
+The ECO's own hold cells are few. The edit removed 10 of release 1.1's hold buffers (``hold19341`` to ``hold19519``),
+all on partition outputs into top registers, with the pack logic of the buffer writers that it replaced. Its hold
+sessions added two, both ``sg13g2_buf_1`` on scan paths inside the sclk tree: ``hold21293`` from track 3's new
+``checkpoint_valid_q[64]`` into the scan input of ``seg_end[0]``, and ``hold21294`` from a checkpoint register of track
+1 into the scan input of track 0's new ``valid_delay_q[3]``. The new registers join the scan chains of their own tree
+next to registers that hang on other leaves, so their scan paths see the leaves' latency difference as hold slack, and
+these two missed the ECO's 0.05 ns margin at the fast corner. The other new paths met it without cells: the new
+registers sit on leaves of their neighbours' branches, and no path into an SRAM pin, where release 1.1's top keeps its
+487 cells, fell under the margin. Hold binds at the fast corner at +0.054 ns, on the same kind of scan path
+(``checkpoint_q[38]`` into ``checkpoint_valid_q[116]``'s scan input in track 2), and at the slow corner at
++0.204 ns on an SRAM's write data, as in release 1.1. The latencies in simulation are release 1.1's: the ECO changes
+no soft-output path, and the re-timing pass still takes 6,176 cycles on the workload case.
+
+.. list-table:: Hold and delay cells by cause (run 027, track_channel 6_final, yachats_tr 6_final)
+   :header-rows: 1
+
+   * - Cause
+     - Partition cells
+     - um2
+     - Share
+     - Top cells
+     - um2
+     - Share
+   * - SRAM address, write data and controls
+     - 0
+     - 0
+     - 0.00%
+     - 487
+     - 6,789
+     - 0.81%
+   * - sclk to dclk handoff, both ways
+     - 0
+     - 0
+     - 0.00%
+     - 149
+     - 1,597
+     - 0.19%
+   * - crossings between trees timed in shift
+     - 0
+     - 0
+     - 0.00%
+     - 89
+     - 655
+     - 0.08%
+   * - sample and scan inputs
+     - 54
+     - 777
+     - 0.31%
+     - 0
+     - 0
+     - 0.00%
+   * - the rest: partition outputs into top registers
+     - 99
+     - 719
+     - 0.28%
+     - 82
+     - 940
+     - 0.11%
+   * - the rest: other ports
+     - 34
+     - 399
+     - 0.16%
+     - 201
+     - 1,949
+     - 0.23%
+   * - the rest: paths inside one tree
+     - 0
+     - 0
+     - 0.00%
+     - 157
+     - 1,315
+     - 0.16%
+   * - all hold and delay cells
+     - 187
+     - 1,894
+     - 0.75%
+     - 1165
+     - 13,245
+     - 1.58%
+   * - budget, 8% of standard-cell area
+     - 
+     - 20,175
+     - 8%
+     - 
+     - 67,162
+     - 8%
+
+.. list-table:: Worst hold slack in ns (run 027)
+   :header-rows: 1
+
+   * - Level
+     - From
+     - func slow
+     - func typical
+     - func fast
+     - shift slow
+     - shift typical
+     - shift fast
+   * - Partition
+     - sign-off
+     - +0.356
+     - +0.215
+     - +0.127
+     - +0.356
+     - +0.215
+     - +0.127
+   * - Top, partitions by their timing views (estimate)
+     - sign-off
+     - +0.203
+     - +0.118
+     - +0.054
+     - +0.203
+     - +0.118
+     - +0.054
+   * - Flat, both levels' netlists
+     - flat check
+     - +0.204
+     - +0.118
+     - +0.054
+     - +0.204
+     - +0.118
+     - +0.054
+
+.. list-table:: Clock arrival in ns, shortest / mean / longest, flat (run 027)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - sclk, top registers
+     - 2.199 / 2.425 / 2.658
+     - 1.408 / 1.549 / 1.794
+     - 0.961 / 1.050 / 1.298
+     - 5.1
+   * - sclk, SRAM clock pins
+     - 1.915 / 1.953 / 2.002
+     - 1.198 / 1.221 / 1.250
+     - 0.807 / 0.823 / 0.845
+     - 5.1
+   * - sclk, u_track0 clk pin
+     - 1.186 / 1.186 / 1.186
+     - 0.761 / 0.761 / 0.761
+     - 0.522 / 0.522 / 0.522
+     - 
+   * - sclk, u_track0 registers
+     - 2.419 / 2.465 / 2.504
+     - 1.518 / 1.569 / 1.594
+     - 1.016 / 1.068 / 1.084
+     - 5.1
+   * - sclk, u_track1 clk pin
+     - 1.187 / 1.187 / 1.187
+     - 0.760 / 0.760 / 0.760
+     - 0.521 / 0.521 / 0.521
+     - 
+   * - sclk, u_track1 registers
+     - 2.419 / 2.465 / 2.505
+     - 1.518 / 1.569 / 1.593
+     - 1.015 / 1.067 / 1.083
+     - 5.1
+   * - sclk, u_track2 clk pin
+     - 1.201 / 1.201 / 1.201
+     - 0.772 / 0.772 / 0.772
+     - 0.531 / 0.531 / 0.531
+     - 
+   * - sclk, u_track2 registers
+     - 2.434 / 2.480 / 2.519
+     - 1.530 / 1.581 / 1.605
+     - 1.025 / 1.077 / 1.093
+     - 5.1
+   * - sclk, u_track3 clk pin
+     - 1.193 / 1.193 / 1.193
+     - 0.764 / 0.764 / 0.764
+     - 0.524 / 0.524 / 0.524
+     - 
+   * - sclk, u_track3 registers
+     - 2.426 / 2.472 / 2.511
+     - 1.522 / 1.573 / 1.598
+     - 1.018 / 1.070 / 1.086
+     - 5.1
+   * - dclk registers
+     - 2.344 / 2.364 / 2.377
+     - 1.502 / 1.512 / 1.519
+     - 1.038 / 1.043 / 1.047
+     - 5.1
+   * - rclk registers
+     - 2.992 / 2.994 / 2.997
+     - 1.941 / 1.944 / 1.947
+     - 1.352 / 1.354 / 1.357
+     - 5.1
+   * - tclk, every register (shift)
+     - 2.017 / 2.547 / 2.760
+     - 1.260 / 1.621 / 1.855
+     - 0.852 / 1.104 / 1.342
+     - 5.1
+
+.. list-table:: Skew and alignment in ns, flat (run 027)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - u_track0 skew
+     - 0.085
+     - 0.076
+     - 0.068
+     - 0.5
+   * - u_track1 skew
+     - 0.086
+     - 0.075
+     - 0.068
+     - 0.5
+   * - u_track2 skew
+     - 0.085
+     - 0.075
+     - 0.068
+     - 0.5
+   * - u_track3 skew
+     - 0.085
+     - 0.076
+     - 0.068
+     - 0.5
+   * - partition's own tree, clk pin to registers (mean)
+     - 1.278 to 1.279
+     - 0.808 to 0.809
+     - 0.546 to 0.546
+     - 
+   * - partition registers less top registers (means)
+     - +0.040 to +0.055
+     - +0.020 to +0.032
+     - +0.017 to +0.027
+     - 
+   * - SRAM clock pins less top registers (means)
+     - -0.472
+     - -0.328
+     - -0.227
+     - 
+   * - sclk skew, every sink
+     - 0.743
+     - 0.596
+     - 0.491
+     - 0.8
+   * - dclk less sclk, sclk to dclk endpoints
+     - -0.131 to +0.027
+     - -0.049 to +0.020
+     - -0.014 to +0.029
+     - 0.3
+   * - sclk less dclk, dclk to sclk endpoints
+     - -0.023 to +0.103
+     - -0.021 to +0.060
+     - -0.033 to +0.023
+     - 0.3
+
+.. list-table:: Latency at the ports in simulation (run 027 netlists)
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Routed netlist
+   * - smp_data to soft_data, first of a pair (sclk cycles)
+     - 34
+     - 34
+   * - smp_data to soft_data, second of a pair
+     - 33
+     - 33
+   * - partition smp_data to soft_data
+     - 32
+     - 32
+   * - timing loop, through the error detectors
+     - 17
+     - 17
+   * - timing loop, earliest answer through revised decisions
+     - 9
+     - 9
+   * - partition timing loop, through the error detectors
+     - 17
+     - 17
+   * - re-timing pass, workload case
+     - 6176
+     - 6176
+
+Release 1.1
+-----------
+
 Every figure below is from release 1.1, the erasure ECO built on release 1.0's routed databases: the partition's
 layout of run 016 and the top's of run 017, each at its final stage, with the sign-off runs of those two records. The
 partition's ECO added 47 cells and ended in SIGNOFF PASS. The top's ECO changed no cell, so its layout is release
@@ -24,7 +319,7 @@ marked as estimates. No figure here rests on a typical-only SRAM model, because 
 three corners.
 
 Hold cells by cause
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 A hold cell is any cell that hold repair inserted (its name begins with ``hold``) and every delay cell, because a
 delay cell serves nothing but hold. The standard-cell area that the budget is counted against is that of every placed
@@ -155,7 +450,7 @@ to the decoder and the priors and ring inputs. The top's ECO timed the new parti
 repair, so these 1,173 cells are exactly those of run 014.
 
 Worst hold slack
-----------------
+~~~~~~~~~~~~~~~~
 
 Sign-off times each level alone, the top with the partitions by their timing views, so its figures are estimates
 of the partitions' share. The flat check times both levels together on the netlists and parasitics that sign-off
@@ -212,7 +507,7 @@ later: ``smp_valid`` into ``erasure_q[0]`` at +0.170 ns and the delay line's own
 corner the partition's worst hold is +0.356 ns, against +0.355 ns in run 014.
 
 Clock latencies
----------------
+~~~~~~~~~~~~~~~
 
 Arrivals are taken midway between a sink's early and late arrival, so that the derates do not count as skew. The
 partitions' ``clk`` pins are read at the first cell inside. Clock gates, the partitions' datapath gates included, are
@@ -381,7 +676,7 @@ larger sizes for the buffers ahead of them. This is release 1.0's history, which
 layout of run 014, routed before that step was added, the same figure was 0.892 ns, over the 0.8 ns limit.
 
 Latencies in simulation
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 A testbench of its own measures the latencies at the ports on the RTL and on both levels' routed netlists, which run
 from X with the kit's cell and SRAM models and no timing. For release 1.1 it runs in the patched copy of the project,
@@ -454,7 +749,7 @@ through the next error instead. The bench reports the longest answer as the loop
 18-cycle limit, which holds.
 
 Making the report
------------------
+~~~~~~~~~~~~~~~~~
 
 ``make hold-report`` runs four steps and fails when any of them fails, when an input is missing or a line cannot be
 read, or when a figure misses its limit:
@@ -501,7 +796,7 @@ The report's verdict line takes each sign-off report as it stands. It read FAIL 
 had no pending rows yet for the two checks that it explains, and reads OPEN after the release run 020.
 
 What is not covered
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 * The top's sign-off figures rest on the partition's timing view, and are estimates. The flat figures do not.
 * The clock tables come from the layout tool's extraction of the saved stages, and the flat slack from sign-off's. On

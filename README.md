@@ -6,9 +6,9 @@ which runs at half the sample rate. When the decoder fails on a segment, a share
 6,144-sample buffer with the decoder's priors. The design is four hardened copies of the partition `track_channel`
 under the top `yachats_tr`, which holds the twelve sample-buffer SRAMs, the re-timing engine, the handoff to the
 decoder clock and the register ring. Release 1.1 adds an erasure, a soft output of zero reliability, for every symbol
-instant that falls in a dropout, built as a functional ECO on release 1.0's routed databases. Release 1.2, in work,
-makes a re-timing pass give the decoder the live stream's outputs across dropouts, erasures included, as a
-functional ECO of the top on release 1.1's routed top.
+instant that falls in a dropout, built as a functional ECO on release 1.0's routed databases. Release 1.2 makes a
+re-timing pass give the decoder the live stream's outputs across dropouts, erasures included, built as a functional
+ECO of the top on release 1.1's routed top.
 
 ![yachats_tr routed](doc/images/yachats_tr_routed.png)
 
@@ -16,38 +16,44 @@ The routed top of run 014, made by `make pictures`: the four partitions on the w
 SRAMs in six facing pairs beside them, the engine, handoff and ring in the east column. Release 1.1's top has the same
 layout, with the ECO'd partitions inside (`doc/images/track_channel_eco_routed.png`).
 
+![yachats_tr release 1.2](doc/images/yachats_tr_eco12_routed.png)
+
+Release 1.2's top after its ECO (run 027, `make eco12-pictures`): the cells that the ECO added outlined in white, all
+east of the SRAM column, and the 140 buffers of release 1.1 that it moved out of the SRAMs' pin channels in yellow, in
+the trunk channel beside the partitions' pins.
+
 ## Targets and results
 
-Release 1.1 is built as an ECO of both levels on release 1.0's routed databases (runs 016 and 017). The partition's ECO
-ended in SIGNOFF PASS on `signoff/track_channel_eco.toml`, its frozen table included. The top's ECO changed no cell,
-so its layout is release 1.0's, and `signoff/yachats_tr_eco.toml` passes every check but the frozen check and the goal
-that takes its figure from it, which the sign-off command cannot run on a layout equal to its start. Those two stand
-open as `tool:` rows in `signoff/pending`, with `make eco-frozen-top` in their place, so the top's verdict is SIGNOFF
-OPEN and the top of release 1.1 is not signed off by the command's verdict. Each figure names the run (in `runs/`) it
-comes from, and the figures are recorded in `runs/signoff.csv`.
+Release 1.2 is built as a functional ECO of the top on release 1.1's routed top, with release 1.1's partition (runs
+021 and 025 to 027). Both levels end in SIGNOFF PASS: the partition on `signoff/track_channel_eco.toml` (release
+1.1's, run 016), the top on `signoff/yachats_tr_eco12.toml`, its frozen table included (run 027). Each figure names
+the run (in `runs/`) it comes from, and the sign-off figures are recorded in `runs/signoff.csv`. Release 1.1's top,
+whose ECO changed no cell, stays SIGNOFF OPEN on its two `tool:` rows as the record of that release.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Soft outputs per 1,000 sclk, nominal speed | at least 985 | 990, detected outputs only | 018, bench `+test=workload` |
-| One output for every symbol instant that the accumulator steps over | every one, erasures where the model puts them | bench run `erasures` passes (12,785 to 12,906 detected and 2,544 to 2,565 erasures a track); fails on release 1.0's RTL | 018 |
-| Re-timing pass, full segment | at most 6,200 cycles | 6,176 | 018, bench |
-| Pin-to-pin latency, equal on all tracks | at most 36 sclk | 34 (33 for the second of a pair), erasures at the same latency, RTL and routed netlists | 018, bench and hold report |
+| Soft outputs per 1,000 sclk, nominal speed | at least 985 | 990, detected outputs only | 021, 027 |
+| One output for every symbol instant that the accumulator steps over | every one, erasures where the model puts them | bench run `erasures` passes; fails on release 1.0's RTL | 018, 027 |
+| A re-timing pass stands for the live stream across dropouts | its k-th output and k-th prior for the segment's k-th valid live output; bench run passes on 1.2, fails on 1.1 | bench run `retime_dropouts` passes, every pass output bit for bit with the model, `SEG_VALID` against the outputs received; 93.1% of pass outputs at the live output's symbol instant; fails on release 1.1's RTL (pass 0, output 490) | 021, 027, `make eco12-against-1.1` |
+| Re-timing pass, full segment | at most 6,200 cycles | 6,176 | 021, 027 |
+| Pin-to-pin latency, equal on all tracks | at most 36 sclk | 34 (33 for the second of a pair), RTL and routed netlists | 021, 027, hold report |
 | Timing loop, interpolant to phase correction | at most 18 sclk | 15 by construction, 9 to 17 measured at the ports | plan; hold report |
-| Loop lock at -0.5%, nominal and +0.5% speed with dropouts | every lock, no wrong integrator sign | 946 of 948 locks, no wrong sign, unchanged by erasures (open, see below) | 010, 018 |
-| Cells added by the partition's ECO | at most 90, as the plan derives | 47 (28 flops, 14 gates, 4 clock leaves, 1 hold buffer) | 016 |
-| Cells added by the top's ECO | none unless timing needs them | 0, the top's DEF equal to release 1.0's | 017, `make eco-frozen-top` |
+| Loop lock at -0.5%, nominal and +0.5% speed with dropouts | every lock, no wrong integrator sign | 946 of 948 locks, no wrong sign (open, see below) | 010, 018 |
+| Cells added by the partition's ECO (release 1.1) | at most 90, as the plan derives | 47 | 016 |
+| Cells added by the top's ECO (release 1.2) | at most 6,000, as the plan derives | 5,462 (997 registers, 3,557 logic cells of the edit list, 127 clock leaves and twigs, 90 buffers for loads across the SRAM column, 56 for reset, scan enable and fanout, 633 from repair of slew, capacitance and fanout limits, 2 hold cells; 285 removed) | 027 |
 | Partition outline | 58% at start, 399,700 um2 at most | 970.08 x 412.02 um, 64.9% routed | 016 |
-| Die outline | 1.6:1, 52% at start, 5,141,000 um2 at most | 2,863.20 x 1,795.50 um (1.595:1), 56.0% of the free core routed | 017 |
+| Die outline | 1.6:1, 52% at start, 5,141,000 um2 at most | 2,863.20 x 1,795.50 um (1.595:1), 59.0% of the free core routed | 027 |
 | Partition sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +0.443 ns slow, hold +0.127 ns fast, skew 0.119 ns, IR drop 0.047%; frozen ports, pins, outline and placement | 016, 020 |
-| Top sign-off, every mode and corner | SIGNOFF PASS | OPEN: setup +0.058 ns slow, hold +0.106 ns fast, DRC and LVS clean, IR drop 0.262%; frozen and `cells_added` open (tool) | 017, 020 |
-| Flat timing across the levels | 0 or more, every mode and corner | setup +0.058 ns slow, hold +0.105 ns fast, in both modes | 020, `make eco-checks` |
-| Clock skew | 0.5 ns in a partition, 0.8 ns across sclk | 0.085 ns, 0.742 ns over all sclk sinks flat, SRAM clock pins included | 020, `make eco-checks` |
-| Insertion delay | 5.1 ns at most, sclk and dclk within 0.3 ns at crossings | sclk 1.923 to 2.665 ns at slow over every sink flat; dclk less sclk at crossing endpoints -0.139 to +0.065 ns | 020, `make eco-checks` |
-| Hold buffers | under 8% of cell area at each level | 0.75% (partition, 187 cells, one of them the ECO's), 1.81% (top) | hold report, 016 and 017 |
-| Static IR drop | 3% per rail (1% partition, 2% top) | 0.047% and 0.262% | 016, 017 |
-| Coverage, lines and branches | 90% at each level | 100% / 99.4% (partition), 99.6% / 98.6% (top) | 018 |
-| Mutants caught | sign-off's bars | 90% (27 of 30) and 100% control (partition); 96.7% and 95% (top); 7 of 7 deliberate faults of the erasure logic | 018, `make eco-faults` |
-| Power at the workload, typical corner | | 80.5 mW (79.7 mW in release 1.0) | 017, `make eco-power-table` |
+| Top sign-off, every mode and corner | SIGNOFF PASS | PASS: setup +0.117 ns slow, hold +0.054 ns fast, DRC and LVS clean, IR drop 0.262%; frozen ports, pins, pin order, outline and placement (444 listed changes) | 027 |
+| Flat timing across the levels | 0 or more, every mode and corner | setup +0.117 ns slow, hold +0.054 ns fast, in both modes | 027, `make eco12-checks` |
+| Clock skew | 0.5 ns in a partition, 0.8 ns across sclk | 0.085 ns, 0.743 ns over all sclk sinks flat, SRAM clock pins included | 027, `make eco12-checks` |
+| Insertion delay | 5.1 ns at most, sclk and dclk within 0.3 ns at crossings | sclk 1.915 to 2.658 ns at slow over every sink flat; dclk less sclk at crossing endpoints -0.131 to +0.103 ns | 027, `make eco12-checks` |
+| Hold buffers | under 8% of cell area at each level | 0.75% (partition), 1.58% (top, 1,165 cells) | 027, hold report |
+| Static IR drop | 3% per rail (1% partition, 2% top) | 0.047% and 0.262% | 016, 027 |
+| Coverage, lines and branches | 90% at each level | 100% / 99.4% (partition), 99.4% / 98.4% (top) | 018, 021, 027 |
+| Mutants caught | sign-off's bars | 90% and 100% control (partition); 96.7% and 100% control (top); 14 of 14 deliberate faults of release 1.2's logic | 018, 021, 027, `make eco12-faults` |
+| Power at the workload, typical corner | | 88.2 mW (80.5 mW in release 1.1) | 027, `make eco12-power-table` |
+| Power with idle tracks | | 22.95 mW: top logic 20.89, partitions 1.53, SRAMs 0.52 (release 1.0: 14.9 mW) | 027, `make eco12-power-idle` |
 
 ## RTL freeze
 
@@ -63,74 +69,83 @@ the frozen RTL, as the patch `eco/01-erasure-rtl.patch`. At the freeze, in run 0
 
 ## Status
 
-Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with the reviews of its loop and clock-gate change and
-of the erasure change (`doc/design_review.rst`), the bit-exact reference model and channel generator (`model/`), the
-full-size RTL (`rtl/`, `REL_WINDOW` 20), the self-checking testbench (`tb/`) passing against the model at both levels,
-the constraints for both modes at both levels (`constraints/`), both levels from RTL to GDS, release 1.0 signed off at
-both levels (run 014), release 1.1's erasures as patches in `eco/` with their own bench run, the ECO of each level on
-release 1.0's routed database (runs 016 and 017), the partition's ECO signed off, the project's own checks passing on
-the ECO'd levels (four-state reset, the datapath clock gate edge by edge, scan shift and scan coverage through all
-chains with the new registers, flat timing across the levels from sign-off's netlists and parasitics, layout and clock
-figures, hold budget), the hand-off views of both releases with their checks, the hold report (`doc/hold.rst`) and the
-integration notes (`doc/integration.rst`).
+Closed: the specification (`doc/plan.rst`, `doc/interface.rst`) with the reviews of its loop and clock-gate change, of
+the erasure change and of the re-timing change (`doc/design_review.rst`), the bit-exact reference model and channel
+generator (`model/`), the full-size RTL (`rtl/`, `REL_WINDOW` 20), the self-checking testbench (`tb/`) passing against
+the model at both levels, the constraints for both modes at both levels (`constraints/`), both levels from RTL to
+GDS, release 1.0 signed off at both levels (run 014), release 1.1's erasures as patches in `eco/` with the ECO of each
+level on release 1.0's routed database (runs 016 and 017) and the partition's ECO signed off, release 1.2's re-timing
+over dropouts as patches in `eco/release-1.2` with the ECO of the top on release 1.1's routed top, signed off (run
+027), the project's own checks passing on the ECO'd levels (four-state reset, the datapath clock gate edge by edge,
+scan shift and scan coverage through all chains with the new registers, flat timing across the levels from sign-off's
+netlists and parasitics, layout and clock figures, hold budget), the hand-off views of the three releases with their
+checks, the hold report (`doc/hold.rst`) and the integration notes (`doc/integration.rst`). Design review C5 and E2
+are closed by release 1.2 on the bench's evidence, and E3 is tested at the ports by its bench run (run 021).
 
 Open, each listed in `signoff/pending`, the design review or the run records:
 
-- The top's ECO sign-off ends in SIGNOFF OPEN, not PASS. Its frozen check stops on a final DEF that equals its start
-  byte for byte, which is what an ECO with nothing to repair leaves, and the goal `cells_added` takes its figure from
-  that check. Both are `tool:` rows in `signoff/pending`, and `make eco-frozen-top`, part of `make signoff`, finds the
-  two DEFs equal (run 017). Every other check of the top passes.
+- Release 1.1's top sign-off ends in SIGNOFF OPEN, not PASS: its ECO changed no cell, so its frozen check stops on a
+  final DEF equal to its start, and the goal `cells_added` takes its figure from that check. Both are `tool:` rows in
+  `signoff/pending`, with `make eco-frozen-top` in their place (run 017); retried with signoff 1.6d, the check still
+  stops the same way. They stand as the record of release 1.1; release 1.2's top is signed off.
 - An erasure and a detected output of bit 1 with reliability 0 both read `000000`, so the erasures of a dropout cannot
   be counted at the ports (design review E1). The change keeps every detected value, as it was asked to.
-- The re-timing engine reads the buffer without its dropouts, so its accumulator meets a phase jump at each one
-  (design review C5), and a pass lines up with the live stream only up to the segment's first dropout (E2).
-- A `NOMINAL` or `GAIN` write that lands while erasures drain is specified but not tested at the ports (E3).
-- The timing loop misses its acceptance by two locks of 948 at +0.5% speed (run 010, unchanged in run 018): one
-  acquisition from reset takes longer than the 4,000 samples allowed, and one slip from noise near the integrator's
-  limit relocks too late. No track ends on the wrong integrator sign.
-- The design has no spare cells, so the partition's ECO placed its 47 cells on the base layers and a change of metal
-  alone is not possible.
+- `SEG_VALID` counts valid soft outputs from `srst_n`, so after a decoder reset alone (`drst_n`) passes cannot be
+  placed until the next `srst_n` (design review P3).
+- Where the two loops drift more than half a symbol apart, a pass's output stands for a neighbouring instant: 93.1%
+  of pass outputs sit at the live output's instant in the bench run, 97.55% in the model's study of segments that
+  start locked (plan, Re-timing engine).
+- The timing loop misses its acceptance by two locks of 948 at +0.5% speed (run 010, unchanged in runs 018 and 021):
+  one acquisition from reset takes longer than the 4,000 samples allowed, and one slip from noise near the
+  integrator's limit relocks too late. No track ends on the wrong integrator sign.
+- The design has no spare cells, so both ECOs placed their cells on the base layers and a change of metal alone is not
+  possible. Release 1.2's ECO also moved 140 buffers of release 1.1 out of the SRAMs' pin channels, which its frozen
+  table lists (run 026).
+- The top's sclk skew, 0.743 ns of 0.8 ns, is held by resizing clock buffers after the route (the skew step), not by
+  the tree builder.
 - The flow's timing reads setup up to 0.126 ns worse than sign-off's and the top's hold at the slow corner up to 44 ps
   better (run 011 and the table in run 014); hold at the fast corner, where it binds, agrees within 4 ps.
-- The top's tightest setup path, an SRAM's read data into its track's read register, has +0.058 ns at the slow
-  corner, with the SRAM's access taking 5.46 ns of the 7.14 ns period. The partition's now runs from `smp_valid` to
-  the datapath gate's enable (+0.443 ns), which gained the OR of the erasure line.
-- Power with idle tracks was not measured again for release 1.1 (release 1.0: 14.9 mW, run 014).
+- The top's tightest setup path at sign-off is an SRAM's read data into its track's read register, +0.117 ns at the
+  slow corner; in the flow's own timing it is the engine's marker compare into `x0_q`, +0.088 ns. Hold binds at the
+  fast corner at +0.054 ns on scan paths from a checkpoint register into a new `checkpoint_valid_q`.
+- The 997 new registers of release 1.2 have no clock gate, so with idle tracks the slice takes 22.95 mW, about 8 mW more
+  than release 1.0's 14.9 mW, nearly all of it in the top's logic (run 027).
 
-## Release 1.2 (in work)
+## Release 1.2
 
 Release 1.2 makes a re-timing pass line up with the live stream across dropouts (plan, Sample buffer and Re-timing
 engine). The buffer records a marker byte for each step that the live accumulator takes without a sample (samples are
 stored clamped to -127..127, which frees the code 0x80), and the engine steps its own accumulator at each marker, so
-the pass gives an erasure wherever its accumulator carries there. Each checkpoint also keeps the count of valid soft
-outputs before it, which the new register `SEG_VALID` gives, so the decoder can place a pass in the stream that it
-received. The partition is release 1.1's.
+the pass gives an erasure wherever its accumulator carries there and takes and discards a prior for it. Each
+checkpoint also keeps the count of valid soft outputs before it, which the new register `SEG_VALID` gives, so the
+decoder can place a pass in the stream that it received (integration notes, Re-timing passes over dropouts). The
+partition is release 1.1's, with its database, views and GDS.
 
 Release 1.1 is signed off, so release 1.2 is built the same way: its RTL, model and bench changes are patches in
 `eco/release-1.2`, applied after release 1.1's to a copy in `build/eco12/src` (`make eco12-sources`), and the top's
-change is a scripted ECO stage on release 1.1's routed top (`make eco12-yachats_tr`). The edit list comes from the
-project's own netlist-difference tool, `flow/eco/netlist_patch.py`, which finds patch points and pins to move on the
-routed top and proves every register's next state against the new RTL's synthesis before the layout is touched.
+change is a scripted ECO stage on release 1.1's routed top (`make eco12-yachats_tr`, `flow/eco12_yachats_tr.mk`):
 
-State at this commit:
+- The edit list comes from the project's own netlist-difference tool, `flow/eco/netlist_patch.py`: 3,557 cells,
+  997 registers, 15 changed registers, 453 moved pins and 285 removals, every register's next state proved against
+  the new RTL's synthesis before the layout is touched (run 025).
+- The stage places the new cells east of the SRAM column, hangs the new registers on leaves of their twins' trees
+  (with twigs beside their feeds), stitches them into the scan chains of their own trees, and moves release 1.1's 140
+  pass-through buffers out of the SRAMs' pin channels into the trunk channel, which frees the channels' mouths for the
+  edit's nets (run 026). After its route it writes its netlist and runs the difference tool again, which must find
+  nothing left to edit.
+- Skew, setup (sizing only) and hold sessions follow on extracted wires, then fill, GDS and the ECO table
+  (`build/.../eco12/eco.txt`): setup +0.065 ns before and +0.088 ns after in the flow's own timing, hold at the fast
+  corner +0.105 and +0.053 ns, sclk skew 0.742 and 0.743 ns, insertion 1.923 to 2.665 and 1.915 to 2.658 ns, the top's
+  hold cells 13,354 and 13,245 um2 (1.81% and 1.58%). Run 027 gives the cause of each.
+- Sign-off: `signoff/yachats_tr_eco12.toml`, with the locked limits, a `[frozen]` table whose start is release 1.1's
+  routed top (ports, pins, pin order, outline and placement kept; the removed, moved and resized cells listed by
+  `flow/eco/frozen_except.py`, which `make signoff` checks), and its own goals: `cells_added` at most 6,000 and the
+  bench figures. SIGNOFF PASS (run 027). The flow's own proof of the ECO'd top against the patched RTL: EQUIVALENT.
 
-- Done: the plan, the ports document and the integration notes for release 1.2, their design review (findings P1 to
-  P7, C5 and E2 closed), the RTL, model and bench patches, and the bench run `retime_dropouts`, which passes on
-  release 1.2 and fails on release 1.1's RTL (`make eco12-against-1.1`); fourteen deliberate faults of the new logic,
-  all caught (`make eco12-faults`); coverage and mutants of release 1.2's top (run 021). CI checks release 1.2's
-  sources.
-- Not done: the top's ECO does not route clean yet. With the edit list of run 024 (3,567 cells and 998 registers
-  added, 342 removed, every register's next state proved against the new RTL's synthesis) the stage's detailed route
-  stopped at 52 violations and 25 antenna violations at the mouth of the pin channel between track 2's and track 3's
-  SRAMs, with setup at -2.585 ns in the global-route estimate (runs 022 to 024). That setup miss was the RTL's: the
-  engine compared the fed byte with the marker behind the read word's byte select in one cycle. The compare now reads
-  `x0_q` a cycle later (run 025, bench, faults and mutants unchanged), and the edit list is 3,557 cells, 997
-  registers and 285 removals. Its detailed route stopped at 598 violations at the same channel mouth (run 025). Release 1.2 therefore has no routed top, no sign-off
-  verdict, no equivalence proof of the ECO'd top, no hold report, power table or hand-off views, and no release run
-  yet, and `make signoff` stops at the ECO stage.
-- Release 1.1's top `tool:` rows were tried again with signoff 1.6d (`--only frozen,goals` of
-  `signoff/yachats_tr_eco.toml`): the frozen check still stops with "frozen.start is the final layout itself", so the
-  rows stand as the record of release 1.1.
+`make signoff` rebuilds release 1.0, then release 1.1's ECOs, then release 1.2's top ECO, and runs a whole sign-off
+of release 1.1's partition and release 1.2's top, the own checks on them (`make eco12-checks`) and both levels'
+equivalence proofs. `make signoff-1.1` keeps release 1.1. The release run from a clean clone is recorded in
+run 028.
 
 ## Release 1.1
 
@@ -181,8 +196,10 @@ keep the earlier releases as released. After it, `make handoff` writes the hand-
 `build/handoff/LEVEL/`, release 1.1's into `build/handoff_eco/LEVEL/` and release 1.2's top into
 `build/handoff_eco12/` (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of each mode), and `make check-views`
 checks them. These views are built, never committed. `make eco-hold-report`, `make eco-power-table`, `make
-eco-faults` and their `eco12-` twins give the figures of the hold report and the run records; `make help` lists
-every target. Each flow stage saves its database under `build/flow/` and is rebuilt when the content of its inputs
+eco-faults` and their `eco12-` twins give the figures of the hold report and the run records, `make eco12-power-idle`
+release 1.2's power with idle tracks, `make eco12-pictures` the picture of its top, and `make eco12-frozen-except`
+the list of its frozen table (`make signoff` checks that the committed list is the ECO's); `make help` lists every
+target. Each flow stage saves its database under `build/flow/` and is rebuilt when the content of its inputs
 changes, not their dates.
 
 The project needs the installed `signoff` command, which is its sign-off, and the tools named in `tools/README.rst`,
