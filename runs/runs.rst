@@ -288,3 +288,24 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 570
      - 598
      - 702,454 (synthesis)
+   * - 026-channel-relief
+     - 57b96dc
+     - top
+     - ECO routed clean after the channel relief; first whole sign-off of release 1.2's top FAIL (equiv, rtl,
+       gatesim, power, ir from the fanout trees' polarity; clock slew; frozen placement; record)
+     - +0.106
+     - 0
+     - +0.065 (fast)
+     - 397 (trial)
+     - 0
+     -
+   * - 027-release-1.2-top-signoff
+     - 6bac9be
+     - top
+     - release 1.2's top: SIGNOFF PASS, frozen table included; own checks PASS; equivalence proved
+     - +0.117
+     - 0
+     - +0.054 (fast)
+     - 341
+     - 0
+     - 839,525
