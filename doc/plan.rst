@@ -973,8 +973,10 @@ partition pin that they serve: 140 buffers and 71 antenna cells. Their nets and 
 the SRAMs on Metal5, which the routed top leaves nearly empty (10 to 12 wires over each SRAM). The edit's own buffers
 for new east loads of a partition output (40) stand beside the pin too, so that the partition drives a short wire and
 the buffer the long one. At global route the east mouth between tracks 2 and 3 then carries 198 nets (212 without the
-move, 201 in release 1.1), and the detailed route is clean in one call (run 026). Every other cell of release 1.1
-keeps its place; the sign-off's frozen table lists the moved and removed cells (``flow/eco/frozen_except.py``).
+move, 201 in release 1.1), and the detailed route is clean in one call (run 026). The setup repair after the route
+only resizes cells, and a resized cell that no longer fits moves to the nearest legal place (19 in run 027). Every
+other cell of release 1.1 keeps its place; the sign-off's frozen table lists the removed, moved and resized cells, and
+``flow/eco/frozen_except.py`` fails on any other start cell that moved.
 
 The new registers hang on leaves of the trees that clock their neighbours (sclk for the writers, the engine's gated
 clock for its line), with new leaf buffers where a leaf has no fanout to spare, and join the scan chains of their own
