@@ -309,3 +309,14 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 341
      - 0
      - 839,525
+   * - 028-release-1.2
+     - 770f037
+     - both
+     - release 1.2 from a clean clone: SIGNOFF PASS at both levels, DEFs of releases 1.0 and 1.1 equal to runs 015 to
+       017 and the top's to run 027's, own checks and equivalence passed
+     - +0.117
+     - 0
+     - +0.054 (fast)
+     -
+     - 0
+     - 839,525

@@ -142,10 +142,12 @@ change is a scripted ECO stage on release 1.1's routed top (`make eco12-yachats_
   `flow/eco/frozen_except.py`, which `make signoff` checks), and its own goals: `cells_added` at most 6,000 and the
   bench figures. SIGNOFF PASS (run 027). The flow's own proof of the ECO'd top against the patched RTL: EQUIVALENT.
 
-`make signoff` rebuilds release 1.0, then release 1.1's ECOs, then release 1.2's top ECO, and runs a whole sign-off
-of release 1.1's partition and release 1.2's top, the own checks on them (`make eco12-checks`) and both levels'
-equivalence proofs. `make signoff-1.1` keeps release 1.1. The release run from a clean clone is recorded in
-run 028.
+Release 1.2 is commit `770f037`. A clean clone of it with an empty build folder ran `make signoff` in 77 minutes and
+`make handoff check-views` in under two (run 028): release 1.0 and release 1.1's ECOs rebuilt, their final DEFs equal
+byte for byte to runs 015, 016 and 017's, release 1.2's ECO of the top equal to run 027's, SIGNOFF PASS on
+`track_channel_eco` and on `yachats_tr_eco12` with their records compared, `eco12-checks PASS`, both equivalence
+proofs EQUIVALENT, and the hand-off views of the three releases checked. `make signoff-1.1` keeps release 1.1 as
+released.
 
 ## Release 1.1
 
