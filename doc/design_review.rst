@@ -261,10 +261,13 @@ the handoff's rate and the area were worked through and found right.
      - A detected bit 1 with reliability 0 reads ``000000``, like an erasure. After a dropout of 2 cycles the decoder
        may see three zeros in a row and cannot tell whether two or three are erasures, so it cannot count the erasures
        of a dropout from the ports.
-     - Not fixed. The change keeps every detected value and gives erasures the code ``000000``, and the ports have no
-       spare bit. Both codes mean zero reliability to the LDPC decoder. The plan and the ports document now say that
-       the erasures of a dropout cannot be counted at the ports. Open.
-     - Bench run ``erasures`` tells them apart by the model's record and checks both kinds.
+     - Not fixed in releases 1.1 to 2.0, whose ports kept every detected value. Fixed in release 2.1 as a metal-only
+       ECO: a detected output of reliability 0 leaves as reliability 1 with its decision, so ``000000`` stands only
+       for an erasure or a pass's padding (plan, Release 2.1 as a metal-only ECO; review K1 to K12). Closed, with the
+       limit of K3 on ``rt_data``.
+     - Bench run ``erasures`` tells them apart by the model's record and checks both kinds. On release 2.1 its last
+       session counts each dropout's erasures from the ports alone on ``soft_*`` and ``rt_*``, and fails on release
+       2.0's RTL.
    * - E2
      - medium
      - A pass over a segment with a dropout of 40 cycles: the engine is left 0.6 symbol from the live accumulator and
@@ -485,3 +488,120 @@ The tests and runs of the table, as they came out on release 2.0's signed-off la
 - G7 and G8: ``make check-spares`` passes at both levels, with the kind ``clock leaf`` in every group; the largest
   distances are 166.4 um in the partition and 373.1 um at the top, along the axes.
 - G9: sign-off's ``slack`` passes at the fast corner in both modes; the top's hold slack is +0.116 ns.
+
+Review of release 2.1
+---------------------
+
+Release 2.1 floors a detected output's reliability at 1, so that ``000000`` stands only for an erasure or a pass's
+padding, as a metal-only ECO on release 2.0's spare cells (plan, Release 2.1 as a metal-only ECO). The changed plan
+was reviewed against the requirements alone, by a reviewer with no part in the change, before any of it was built.
+Its findings K1 to K12 follow. The cases that the review was asked to work (an output of reliability 0 next to an
+erasure, dropouts of 1, 2, 64 and 65 cycles, a pass with priors and its padding, each reset alone) are K1 to K4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - K1
+     - none
+     - A detected output of reliability 0 in the cycle before or after an erasure: the two never share a cycle, since a
+       step carries at most once. The erasure stays ``000000`` and the detected output reads ``000001`` or ``100001``,
+       also where the two share a dclk word. Found right.
+     - None needed.
+     - Bench run ``erasures``, its release 2.1 session: every valid ``000000`` at ``soft_data`` and ``rt_data`` must be
+       an erasure or padding of the model's record, every output of reliability 0 must read ``x00001``, and the run
+       fails unless it reaches such outputs next to an erasure on both outputs.
+   * - K2
+     - none
+     - Dropouts of 1, 2, 64 and 65 cycles, with the last sample at the pins in cycle 1000: 0 or 1 erasure, 1 or 2, 64
+       (steps 1004 to 1067) and 64 (steps 1004 to 1064 and 1066 to 1068). Each leaves where a detected output of its
+       step would, and the run of ``000000`` between the detected outputs on either side has exactly that length.
+       Found right.
+     - None needed.
+     - Bench run ``erasures``, its release 2.1 session: from the ports alone, each dropout's run of ``000000`` on every
+       track is placed by its port cycle and counted against the model, with dropouts of 1, 2, 3, 63, 64 and 65 cycles
+       on each track.
+   * - K3
+     - low
+     - A short segment that ends in a dropout: its last erasures and the padding form one run of ``000000`` on
+       ``rt_data``, so the decoder cannot split them from ``rt_data`` alone. Segments that end on markers are common.
+     - The plan, the ports document and the integration notes state the limit. Padding keeps ``000000``, the code that
+       the specification gives it, and the pass's k-th output still stands for live output ``SEG_VALID`` + k, so the
+       live stream, where every erasure is counted, places the segment's end. Open, as a stated limit.
+     - Bench run ``erasures``, its release 2.1 session: a pass that asks for 32 more outputs than its segment gives
+       ends on padding right after the erasures of its stop, and both runs are checked against the model's record.
+   * - K4
+     - medium
+     - Each reset alone with an output of reliability 0 in flight. ``srst_n`` and ``rrst_n`` were found right. For
+       ``drst_n`` the review asked whether the top's new input ``D_old || (load && e)`` could set bit 0 of a packer
+       register around an early end or a reset inside ``D_old``.
+     - It cannot: ``load`` is the net of the register's own input logic that selects the detector's bit, which is low
+       at an early end, and the packer's resets are asynchronous. The plan now says so and works the case. The
+       wording of the ``srst_n`` case was narrowed.
+     - The equivalence proof of the ECO'd top against the patched RTL, over every state, ``drst_active`` and the early
+       end included; bench run ``reset_dclk`` on the ECO'd top's netlist (sign-off's ``gatesim``).
+   * - K5
+     - medium
+     - The plan built ``e`` from "the engine's valid bit" without naming the net. The packer's output valid is also
+       high for erasures and padding, which would then read ``000001``.
+     - The plan names the engine detector's position-23 valid bit (its buffered copy), so ``e`` is 0 in every erasure
+       and padding cycle.
+     - Bench runs ``retime_dropouts`` and ``erasures`` on the ECO'd top's netlist (sign-off's ``gatesim``), bit for bit
+       with the model; the equivalence proof of the ECO'd top.
+   * - K6
+     - medium
+     - Stale text: Soft output still gave ``{~u, rel}``, Erasures still said that detected outputs can read
+       ``000000``, the introduction called ``000000`` the erasure's code alone, the section placed the logic where the
+       detector forms its output, and the integration notes repeated the old limit.
+     - All corrected, and the section says where the ECO's logic stands (at the register inputs).
+     - Documents only.
+   * - K7
+     - medium
+     - Release 2.1 had no verification or sign-off in the plan, and an output of reliability 0 comes about once in
+       2,300 outputs, so random runs barely reach the new cells. ``make check-gate-top`` would flag the changed
+       registers against release 1.2.
+     - Verification now covers release 2.1: the patches in ``eco/release-2.1``, a directed session with noisier tracks,
+       sign-off configurations with the locked limits and a ``[frozen]`` table, equivalence of each ECO'd netlist with
+       the patched RTL, and ``check-gate-top`` narrowed to the changed bits.
+     - ``make eco21-bench``, ``make eco21-mutants``, the two ``eco21`` sign-off runs and the own checks on release
+       2.1's layouts.
+   * - K8
+     - medium
+     - The masks' derivation did not show that the top's nets read and cut stay below Metal4, nor the tie assignment,
+       nor metal fill and antennas.
+     - Every changed net was routed on Metal1 to Metal3 in release 2.0 (the run record lists each with its layers before
+       and after, and the tie nets). The flow adds no metal fill, and the new wires take no diode, so they must pass
+       the antenna check as routed.
+     - Sign-off's ``frozen`` with Metal4, Via3, Metal5, Via4 and the top metals held and the base layers kept, ``drc``
+       and ``antenna`` at both levels.
+   * - K9
+     - low
+     - Hold was argued only for the paths into the changed registers, while the rerouted nets have other loads, among
+       them reset pins (recovery and removal).
+     - The plan says that setup, hold, recovery and removal are judged again everywhere. The packer's registers and the
+       engine are on sclk, so no new crossing arises.
+     - Sign-off's ``slack`` at every corner in both modes at both levels; the run record's before-and-after table.
+   * - K10
+     - low
+     - The code's effect on the decoder was not given, nor why ``100000`` for every output of reliability 0 was not
+       chosen.
+     - The plan now weighs the two: the other code changes the hard decision of each such bit 1, and the ports must
+       keep every detected decision. A tie's decision now weighs 1 of 31 on about one output in 2,300.
+     - The model's figure of how often reliability 0 occurs (23 of 53,642 detected outputs in the workload case).
+   * - K11
+     - none
+     - No other part of the design reads the reliability: the loops, counters, ``SEG_VALID``, ``RT_OUTPUTS``, the
+       checkpoints and the gate enables use decisions, errors and valid bits. Found right.
+     - None needed.
+     - The existing bench runs, which check ``SYMBOLS``, ``SEG_VALID`` and the checkpoints against the model, on the
+       patched copy.
+   * - K12
+     - none
+     - The logic equations at both levels, in reset, when not valid and in erasure cycles. Found right.
+     - None needed.
+     - The equivalence proofs of the ECO'd partition and top against the patched RTL.

@@ -161,9 +161,12 @@ From release 1.1 each track gives the decoder one soft output for every symbol i
 whose instant falls where the ADC gave no sample leaves as an erasure, ``soft_valid`` high with ``soft_data`` 0, at
 the latency that a detected symbol of that instant would have had, in symbol order among the detected outputs. A
 dropout of 40 cycles at the nominal rate, for example, gives 39 or 40 erasures in a row, and the deskew stays aligned
-after it. The decoder should take an erasure as a bit of zero reliability, which is what ``000000`` means for a
-detected output too. The two cannot be told apart at the ports, so the number of erasures in a dropout cannot be
-counted there when a detected output next to them reads ``000000``.
+after it. The decoder should take an erasure as a bit of zero reliability. From release 2.1 ``000000`` is an
+erasure's code alone on ``soft_data``: a detected output of reliability 0 leaves as reliability 1 (``000001`` or
+``100001``) with its decision, so the number of ``000000`` outputs between two detected outputs is the number of
+erasures of the dropout between them. The decoder should read a detected reliability of 1 as "0 or 1", the least
+confident detected value. ``100000`` is never sent. Up to release 2.0 a detected bit 1 of reliability 0 read
+``000000``, and the erasures of a dropout could not be counted at the ports.
 
 A track that restarts after reset, after ``TRACK_OFF`` or after a dropout of more than 64 cycles steps its
 accumulator three times before its first sample reaches the interpolator, and gives an erasure for each carry there:
@@ -180,7 +183,10 @@ Re-timing passes over dropouts
 From release 1.2 a re-timing pass gives the decoder what the live channel gave for the segment, erasures included.
 The buffer marks each step that the live accumulator took without a sample, and the engine steps its own accumulator
 there, so its k-th output stands for the same symbol instant as the live stream's k-th valid output of the segment.
-An erasure of a pass is ``000000``, as in the live stream. Where the two loops drift apart by more than half a symbol
+An erasure of a pass is ``000000``, as in the live stream, and so is a padding output after a short segment. From
+release 2.1 a detected pass output is never ``000000``. A short segment that ends in a dropout gives its last erasures
+and the padding as one run of ``000000``, which ``rt_data`` alone cannot split: the live stream's count places the
+segment's end. Where the two loops drift apart by more than half a symbol
 the count shifts by one. This is most likely after a dropout of more than 64 cycles, after which both loops
 re-acquire. The design plan, section Re-timing engine, gives the rule for each case.
 

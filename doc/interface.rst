@@ -106,8 +106,33 @@ cycle, and the data are 0 when not valid.
 
 A track's soft outputs are its detected symbols and its erasures, in symbol order. An erasure is a valid output of 0
 (``000000``) for a symbol instant that fell in a dropout, and leaves at the latency that a detected symbol of that
-instant would have had (see the design plan, Erasures, for which instants of a dropout get one). A detected symbol of
-bit 1 with reliability 0 reads the same. In release 1.0 a lost symbol gave no output.
+instant would have had (see the design plan, Erasures, for which instants of a dropout get one). In release 1.0 a lost
+symbol gave no output. A soft output is sign and magnitude, and since release 2.1 a detected output never reads
+``000000``, so that the erasures of a dropout can be counted at the ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - On ``soft_data`` (valid)
+     - On ``rt_data``
+   * - ``1rrrrr``, ``rrrrr`` of 1 to 31
+     - detected bit 0, reliability ``rrrrr``
+     - the same, for a pass output
+   * - ``0rrrrr``, ``rrrrr`` of 1 to 31
+     - detected bit 1, reliability ``rrrrr``
+     - the same, for a pass output
+   * - ``000000``
+     - an erasure
+     - an erasure of the pass, or a padding output after a short segment
+   * - ``100000``
+     - never sent
+     - never sent
+
+The detector's reliability 0 leaves as 1 (``000001`` or ``100001``), so reliability 1 of a detected output stands for
+0 or 1. On ``rt_data`` the last erasures of a short segment that ends in a dropout run into the padding, and the two
+read alike. Up to release 2.0 a detected bit 1 of reliability 0 read ``000000`` like an erasure, and bit 0 of reliability 0
+read ``100000``.
 
 Partition ports
 ---------------

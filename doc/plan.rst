@@ -8,7 +8,9 @@ sample buffer, adding the decoder's priors to its branch metrics. The design is 
 copies of the partition ``track_channel`` under the top ``yachats_tr``, which holds the sample buffers (12 SRAMs), the
 re-timing engine, the handoff to dclk and the register ring.
 
-This document describes release 1.2. Since release 1.1, a symbol instant that falls in a dropout leaves the track as
+This document describes release 2.1, which is release 1.2's function with one change of code: a detected output of
+reliability 0 leaves with reliability 1, so that ``000000`` stands only for an erasure or a pass's padding (see Release
+2.1 as a metal-only ECO). Since release 1.1, a symbol instant that falls in a dropout leaves the track as
 an erasure, a valid soft output of zero, so that the decoder receives one output for every symbol instant at a fixed
 latency (see Erasures). In release 1.0 such a symbol gave no output at all. Release 1.2 makes a re-timing pass give the
 same sequence: the buffer marks each dropout, and the engine replays the live accumulator's steps through it, so the
@@ -312,8 +314,10 @@ run are in the run record of the loop lock.
 Soft output and buffer tap (stage 32)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The soft-output register at the east edge takes position 23 of state 0: ``soft_data = {~u, rel}`` (sign and
-magnitude, sign 1 for ``b = 0``) with ``soft_valid`` the position's valid bit. When the position is not valid,
+The soft-output register at the east edge takes position 23 of state 0: ``soft_data = {~u, max(rel, 1)}`` (sign and
+magnitude, sign 1 for ``b = 0``) with ``soft_valid`` the position's valid bit. The floor of 1 on the reliability is
+release 2.1's (see Release 2.1 as a metal-only ECO): up to release 2.0 the register took ``{~u, rel}``. When the
+position is not valid,
 ``soft_data`` is 0.
 
 The buffer tap registers the gain-corrected sample once more at the east edge (``buf_data``, ``buf_valid``) together
@@ -347,11 +351,10 @@ buffer tap. The detector sees the lost symbol's cycle as a bubble, exactly as in
 their values and their latency (34, and 33 for the second of a pair). The checkpoints, ``SYMBOLS`` and the loop state
 are those of release 1.0.
 
-A detected symbol of bit 1 with reliability 0 also reads ``000000``. Both give the decoder no information on the bit,
-so its LDPC decoding needs no way to tell them apart, and the ports have no spare bit to mark an erasure, since the
-release keeps every detected value. What the decoder cannot do from the ports alone is count the erasures of a
-dropout, where a detected output next to them reads ``000000`` (design review, E1). The bench tells them apart by the
-model's record.
+Since release 2.1 no detected output reads ``000000``, since a detected output's reliability is at least 1, so the
+number of ``000000`` outputs between two detected outputs of a track is the number of erasures between them. Up to
+release 2.0 a detected symbol of bit 1 with reliability 0 also read ``000000``, and the erasures of a dropout could not
+be counted at the ports (design review, E1).
 
 **At the gate's 64-cycle edge.** Erasures follow the accumulator's steps, and the accumulator steps only while the gate
 passes edges with ``running`` high. A dropout of L cycles is L cycles with ``smp_valid`` low (or ``TRACK_OFF`` set)
@@ -1406,6 +1409,154 @@ RTL freeze of release 2.0
 Release 2.0's RTL is frozen at the trial placement, as committed in ``d0fcc14`` (run 030). A later change of
 ``rtl/`` needs a reason from a report, a review or a failing test, and is recorded with it.
 
+Release 2.1 as a metal-only ECO
+-------------------------------
+
+Release 2.1 gives the erasure a code of its own, so that the decoder can count the erasures of a dropout from the
+ports (design review, E1). Up to release 2.0 a detected symbol of bit 1 with reliability 0 reads ``000000``, the
+erasure's code, and the same holds for a re-timing pass, whose erasures and padding outputs are also ``000000``.
+Release 2.1 is built as a metal-only ECO on release 2.0's routed partition and routed top, on their spare cells.
+
+**The code.** A detected output of reliability 0 leaves with reliability 1 and keeps its decision. Every other output
+is unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Up to release 2.0
+     - Release 2.1
+   * - Detected, reliability ``rel`` of 1 to 31
+     - ``{~u, rel}``
+     - ``{~u, rel}``
+   * - Detected, reliability 0, bit 1
+     - ``000000``
+     - ``000001``
+   * - Detected, reliability 0, bit 0
+     - ``100000``
+     - ``100001``
+   * - Erasure (live or pass), a pass's padding
+     - ``000000``
+     - ``000000``
+
+``000000`` then stands for an erasure, or for a pass's padding after a short segment (see Re-timing engine), and for
+nothing else, and ``100000`` is never sent. Both decisions take the floor, so that the change treats them alike. The
+detector gives reliability 0 where its two best paths tie, which happens for about one detected output in 2,300 in
+the workload (23 of 53,642 across the four tracks). Such an output still carries its hard decision, which is the best
+the detector has, and the decoder now reads it as the least confident detected value rather than as no information.
+The decoder sees the reliability of a detected output as ``max(rel, 1)``: magnitudes 0 and 1 of detected outputs merge
+into 1, all others are as before, and only an erasure or padding reads 0. A tie's decision is a tie-break, so the
+decoder gives weight 1 of 31 to a decision that is right about half the time, on one output in 2,300, where it used
+to give 0. The other way to free ``000000``, sending every detected output of reliability 0 as ``100000``, keeps
+every reliability exact but changes the hard decision of each such bit 1, and the ports must keep every detected
+decision. In the RTL the rule is the detector's output, ``soft_data = valid ? {~u, max(rel, 1)} : 0``, which feeds
+the partition's stage-32 register and the engine's pair packer. In the ECO the logic stands at the inputs of those
+registers (see Logic below). Latency, ``soft_valid``, ``rt_valid``, the
+throughput figure (detected outputs only), ``SYMBOLS``, ``SEG_VALID``, the loop state and the checkpoints are those of
+release 2.0, since none of them reads the reliability.
+
+Some cases, worked through:
+
+- A detected output of reliability 0 next to an erasure, for example the first detected symbol after a dropout:
+  ``000000`` in the cycle of the erasure, then ``000001`` or ``100001``. At the dclk handoff the two can share a word,
+  each in its own half.
+- Dropouts of 1, 2, 64 and 65 cycles: their erasures follow the rule at the gate's 64-cycle edge (see Erasures), each
+  one ``000000``, and the number of ``000000`` outputs of the track between the detected outputs on either side equals
+  the number of erasures.
+- A pass with priors: the engine's detector adds the priors to its branch metrics and can also give reliability 0,
+  which leaves as 1. An erasure of the pass is ``000000`` and discards its prior, and the padding after a short segment
+  is ``000000`` and takes its prior. A short segment often ends in a dropout, since a freeze waits for a whole word,
+  which markers may fill. Its last erasures and the padding then form one run of ``000000`` on ``rt_data``, and the
+  decoder cannot tell from ``rt_data`` alone where the erasures end. Both carry no information, and the pass's k-th
+  output still stands for live output ``SEG_VALID`` + k, so the live stream, where every erasure is counted, gives the
+  segment's length. Padding keeps the code ``000000`` that the specification gives it (design review, K3).
+- Each reset alone, with an output of reliability 0 in flight. ``srst_n`` clears the partition's detector and the
+  engine asynchronously and the soft-output register at the next edge, so the output never leaves: the new input of
+  bit 0 is ``rst_n && valid``, which is 0 in reset like the other bits. ``drst_n`` clears the handoff's registers, so
+  an output of reliability 0 that was waiting there is lost as any output is, and it ends a running pass early, whose
+  packer then drops its half word. At the top the new term ``load && e`` takes ``load`` from the register's own input
+  logic, which already holds the early end, so an early end or a ``drst_n`` leaves the packer as in release 2.0. The
+  registers' resets are asynchronous. ``rrst_n`` reaches neither path.
+
+**Logic.** Bit 0 of the soft output becomes ``valid && (rel[0] || rel[4:1] == 0)``. No register is added.
+
+In the partition, bit 0 of the stage-32 register takes ``rst_n && valid`` wherever bits 4:1 of its inputs are all 0,
+and its old input otherwise. Its inputs for bits 4:1 are ``rst_n && valid && rel[i]``, so the zero detect reads them
+directly: they are all 0 when the output is not valid, and the selected ``rst_n && valid`` is then 0 as well. Five
+cells of spare group 3, 50 um north of the soft-output registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+     - Inputs
+   * - ``u_nor2_0``, ``u_nor2_1``
+     - no bit among 1, 2 and among 3, 4
+     - the register's inputs for bits 1 to 4
+   * - ``u_nand2_0``
+     - a bit among 1 to 4
+     - the two ``nor2`` outputs
+   * - ``u_a21o`` (``B1`` stays tied low)
+     - ``rst_n && valid``
+     - the detector's position-23 valid bit, a buffered copy of ``rst_n``
+   * - ``u_mux2``
+     - the register's new input for bit 0
+     - select: the ``nand2``; 1: the old input; 0: the ``a21o``
+
+At the top the engine's soft bit 0 reaches the packer on a net with a Metal4 segment, so that net keeps its wires and
+the two registers that take bit 0, ``pair_low_q[0]`` and ``rt_word[6]``, get new inputs instead:
+``D = D_old || (load && e)``, with ``load`` the condition under which the packer takes that register from the detector
+and ``e = valid && rel[4:1] == 0``, where ``valid`` is the engine detector's position-23 valid bit (a buffered copy),
+so ``e`` is 0 in every erasure and padding cycle. ``load`` is the net that selects the detector's bit in the register's
+own input logic, which is high only when the packer takes an output and no early end is due. The engine's soft bits 1
+to 4 are ``valid && rel[i]``. Seven cells of spare group
+11 of the east column, 170 um north-east of the packer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare cell
+     - Function
+     - Inputs
+   * - ``u_nor2_0``, ``u_nor2_1``, ``u_nand2_0``
+     - a bit among 1 to 4, as in the partition
+     - the engine's soft bits 1 to 4
+   * - ``u_mux2`` (``A1`` stays tied low)
+     - ``e``
+     - select: the ``nand2``; 0: the engine's valid bit
+   * - ``u_a21o``
+     - ``pair_low_q[0]``'s new input
+     - its load condition, ``e``, its old input
+   * - ``u_a21oi`` and ``u_inv_0``
+     - ``rt_word[6]``'s new input
+     - its load condition, ``e``, its old input
+
+**Changed nets and masks.** A changed net is one that gains or loses a pin: the spares' outputs, the nets that they
+now read, the cut register inputs, and the spares' tie nets, which lose pins. The partition changes 15 nets (five
+spare outputs, seven nets read or cut, three ties), the top 21 (seven spare outputs, nine nets read or cut, five
+ties). The nets read were chosen among equivalent ones so that none of them has wires above Metal3: the partition
+reads the register inputs of bits 1 to 4 and a local copy of ``rst_n`` rather than the reliability registers and the
+reset net of the output gate, which run on Metal4 and Metal5, and the top reads the engine's soft bits 1 to 4, the
+buffered valid bit and the two load nets, and cuts two register inputs, all of them routed on Metal1 to Metal3 in
+release 2.0 (the engine's soft bit 0, whose net has a Metal4 segment, is left alone). The run record lists every
+changed net's layers before and after, and the tie nets. Each changed net loses its wires and is routed again on
+Metal2 and Metal3, reaching the pins through Via1, and every other net keeps its wires. So the change needs Metal1 to
+Metal3 and Via1 to Via2. Metal4, Metal5, Via3, Via4 and the top metals are held at both levels, and TopMetal1,
+TopVia1, TopMetal2 and TopVia2 carry only power. The base layers are unchanged: no cell is added, removed, moved or
+resized, fill cells included. The flow adds no metal fill, and the new wires must pass the antenna check as routed,
+since no diode can be added.
+
+**Timing.** The new logic lengthens paths that end at the soft-output register and at the packer, all on sclk, which
+stay well inside the period. The changed nets that were routed again also feed their other loads, among them the
+reset pins on the copy of ``rst_n`` (recovery and removal) and the partition's ``soft_valid``, so setup, hold,
+recovery and removal are judged again at every corner in both modes at both levels (see the run record). No delay
+cell is needed.
+
+**Views.** The partition's pins and obstructions are unchanged, so its LEF abstract is the same apart from the order
+of its pins. Its Liberty views change in the wire loads of the changed nets only. The top's ECO is made with the views
+of the ECO'd partition.
+
 Verification
 ------------
 
@@ -1447,9 +1598,24 @@ markers leave a partial word while the track records. The run fails on release 1
 runs, release 1.2 runs the scan capture check at the end of the run ``registers``, after a reset of its own. The
 deliberate faults of ``tests/faults/release-1.2`` (``make eco12-faults``) must each make the run fail.
 
+For release 2.1 the patches in ``eco/release-2.1`` change the RTL, the model, the bench and two of the own checks,
+and ``make eco21-sources`` applies them to a copy in ``build/eco21/src``, where the patched generator writes the copy's
+cases. Every case then carries each detected output's reliability before the floor, so that a run can tell a floored
+output from a detected one of reliability 1. To keep the bench at twelve runs, the run ``erasures`` ends with a session
+of its own after a reset, on the case ``erasure_code``: four tracks with more noise (11 LSB rms), so that outputs of
+reliability 0 come often, dropouts of 1, 2, 3, 63, 64 and 65 cycles on every track, and passes over them with priors
+and without, one of which ends on padding. From the ports alone it places each run of ``000000`` on ``soft_data`` by
+its port cycle and counts it against the model's erasures of that dropout, does the same on ``rt_data``, finds no
+detected output of ``000000``, checks every output of reliability 0 against ``x00001``, and prints ``FIGURE
+floored_soft_outputs`` and ``FIGURE floored_rt_outputs``; it fails if it reaches no such output on either, or none
+next to an erasure. The run fails on release 2.0's RTL (``make eco21-against-2.0``). ``make check-gate-top`` compares
+release 2.1's top with release 1.2's except bit 0 of a soft code whose bits 4:1 are 0, which is the change itself.
+
 Sign-off is the ``signoff`` command at both levels, with configurations ``signoff/track_channel.toml`` and
 ``signoff/yachats_tr.toml`` for release 1.0 and ``signoff/track_channel_eco.toml`` and ``signoff/yachats_tr_eco.toml``
-for release 1.1, and ``signoff/yachats_tr_eco12.toml`` for release 1.2's top, whose partition is release 1.1's. The
+for release 1.1, ``signoff/yachats_tr_eco12.toml`` for release 1.2's top, whose partition is release 1.1's,
+``signoff/track_channel_r2.toml`` and ``signoff/yachats_tr_r2.toml`` for release 2.0, and
+``signoff/track_channel_eco21.toml`` and ``signoff/yachats_tr_eco21.toml`` for release 2.1, on the patched copy. The
 ECO configurations have the same limits, the ECO's own targets, and a ``[frozen]`` table that compares each ECO'd
 layout with the release it started from. The project's own scripts cover a scan shift simulation through every chain, a short
 four-state reset simulation, flat timing across the levels, and the targets that the command does not measure
