@@ -29,6 +29,23 @@ track_channel_eco,setup_slack_ns,0.443145
 track_channel_eco,synth_cells,14340
 track_channel_eco,timed_endpoints,8791
 track_channel_eco,wire_length_um,581809
+track_channel_eco21,bench_floored_rt_outputs,50
+track_channel_eco21,bench_floored_soft_outputs,121
+track_channel_eco21,bench_latency_cycles,34
+track_channel_eco21,bench_rt_pass_cycles,6176
+track_channel_eco21,bench_soft_per_kcycle,990
+track_channel_eco21,cell_area_um2,251044
+track_channel_eco21,core_area_um2,388476
+track_channel_eco21,die_area_um2,399692
+track_channel_eco21,excepted_endpoints,0
+track_channel_eco21,exceptions,3
+track_channel_eco21,hold_slack_ns,0.120121
+track_channel_eco21,period_ns,7.142
+track_channel_eco21,power_mw,13.8023
+track_channel_eco21,setup_slack_ns,0.572234
+track_channel_eco21,synth_cells,14710
+track_channel_eco21,timed_endpoints,8791
+track_channel_eco21,wire_length_um,567368
 track_channel_r2,bench_latency_cycles,34
 track_channel_r2,bench_rt_pass_cycles,6176
 track_channel_r2,bench_soft_per_kcycle,990
