@@ -93,9 +93,9 @@ track_channel_ECO21_RTL = $(call json_list,designs/track_channel_eco21.json,file
 yachats_tr_ECO21_RTL = $(call json_list,designs/yachats_tr_eco21.json,files)
 
 define eco21_synth
-$$(eval $$(call stamp_rule,$(1)_eco21_synth,constraints/$(1)/func.sdc tools/synth.tcl \
-    $$(addprefix eco/release-2.1/,01-code-rtl.patch)))
-$$($(1)_WORK)/synth_eco21/netlist.v: $$(call stamp,$(1)_eco21_synth) $$(ECO21_SRC)/done
+$$(eval $$(call stamp_rule,$(1)_eco21_synth,constraints/$(1)/func.sdc tools/synth.tcl $$($(1)_RTL) \
+    eco/release-2.1/01-code-rtl.patch))
+$$($(1)_WORK)/synth_eco21/netlist.v: $$(call stamp,$(1)_eco21_synth) | $$(ECO21_SRC)/done
 	@test -n "$$($(1)_ECO21_RTL)" || { echo "no RTL files for $(1) in its eco21 design"; exit 1; }
 	rm -rf $$(@D) && mkdir -p $$(@D)
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES="$$($(1)_ECO21_RTL)" SYNTH_INCLUDES= \
@@ -163,3 +163,53 @@ eco21-report: $(track_channel_ECO21_DEF)/6_final.def $(yachats_tr_ECO21_DEF)/6_f
 	$(foreach level,track_channel yachats_tr,python3 flow/eco21/eco21_report.py --start $($(level)_DEF)/6_final.def \
 	    --final $($(level)_ECO21_DEF)/6_final.def --changed $($(level)_ECO21_DEF)/changed_nets.txt \
 	    --tech-lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef --level $(level) | tee $($(level)_ECO21_DEF)/report.txt &&) true
+
+# Hand-off views of release 2.1: the hand-off targets on the ECO'd layouts and the ECO'd partition's
+# views, in build/handoff_eco21. The ECO's products are taken as they are, never remade there.
+ECO21_HANDOFF_PRODUCTS = $(track_channel_ECO21_RESULTS)/6_final.odb $(track_channel_ECO21_RESULTS)/6_final.gds \
+    $(yachats_tr_ECO21_RESULTS)/6_final.odb $(yachats_tr_ECO21_RESULTS)/6_final.gds $(ECO21_VIEWS)
+
+.PHONY: handoff-2.1
+handoff-2.1: $(ECO21_HANDOFF_PRODUCTS)
+	$(MAKE) --no-print-directory handoff check-views HANDOFF_DIR=$(abspath build/handoff_eco21) VIEW_DIR=$(ECO21_VIEW_DIR) \
+	    track_channel_RESULTS=$(track_channel_ECO21_RESULTS) yachats_tr_RESULTS=$(yachats_tr_ECO21_RESULTS) \
+	    $(addprefix -o ,$(ECO21_HANDOFF_PRODUCTS))
+
+# the routed pictures of release 2.1 in doc/images: the spare cells in use outlined in cyan and the
+# changed nets' wires in yellow
+eco21_picture = mkdir -p build/pictures/eco21 && \
+    DEF=$($(1)_ECO21_DEF)/6_final.def LEFS="$($(1)_ECO21_LEFS)" CHANGED_NETS=$($(1)_ECO21_DEF)/changed_nets.txt \
+    IMAGE=build/pictures/eco21/$(1).png WIDTH=900 SPARE_DRAW=build/pictures/eco21/$(1).spares.draw \
+    $(VIEWER_RUN) flow/eco21/eco21_picture.tcl > build/pictures/eco21/$(1).log 2>&1 \
+    || { tail -5 build/pictures/eco21/$(1).log; exit 1; }; \
+    grep '^marked' build/pictures/eco21/$(1).log && \
+    python3 flow/eco21/eco21_wires.py $($(1)_ECO21_DEF)/6_final.def $($(1)_ECO21_DEF)/changed_nets.txt --width 900 \
+        > build/pictures/eco21/$(1).nets.draw && \
+    convert build/pictures/eco21/$(1).png -fill none -stroke yellow -strokewidth 2 \
+        -draw "$$(cat build/pictures/eco21/$(1).nets.draw)" -fill none -stroke cyan -strokewidth 2 \
+        -draw "$$(cat build/pictures/eco21/$(1).spares.draw)" -colors 128 doc/images/$(1)_eco21_routed.png
+
+.PHONY: eco21-pictures
+eco21-pictures: $(track_channel_ECO21_DEF)/6_final.def $(yachats_tr_ECO21_DEF)/6_final.def
+	$(call eco21_picture,track_channel)
+	$(call eco21_picture,yachats_tr)
+
+# worst setup and hold slack through each changed net, before and after the ECO, in both modes at
+# the slow and fast corners, in build/flow/LEVEL/reports/eco21/paths.txt
+ECO21_PATH_CORNERS = slow fast
+eco21_paths_session = PROJECT_DIR=$(CURDIR) PLATFORM_DIR=$(PLATFORM_DIR) LIBS="$($(1)_ECO21_LIBS_$(4))" \
+    ODB=$($(1)_WORK)/results/ihp-sg13g2/$(1)/$(2)/6_final.odb SDC=constraints/$(1)/$(3).sdc CORNER=$(4) \
+    RULES=$(EXTRACTION_RULES) SPEF=$($(1)_ECO21_REPORTS)/paths/$(2).$(3).$(4).spef \
+    CHANGED_NETS=$($(1)_ECO21_DEF)/changed_nets.txt OUTPUT=$($(1)_ECO21_REPORTS)/paths/$(2).$(3).$(4).txt \
+    $(PNR_RUN) flow/eco21/eco21_paths.tcl > $($(1)_ECO21_REPORTS)/paths/$(2).$(3).$(4).log 2>&1
+
+.PHONY: eco21-paths
+eco21-paths: $(track_channel_ECO21_RESULTS)/6_final.odb $(yachats_tr_ECO21_RESULTS)/6_final.odb
+	@$(foreach level,track_channel yachats_tr,mkdir -p $($(level)_ECO21_REPORTS)/paths && \
+	    $(foreach version,base eco21,$(foreach mode,func shift,$(foreach corner,$(ECO21_PATH_CORNERS),\
+	        $(call eco21_paths_session,$(level),$(version),$(mode),$(corner)) || exit 1;))) \
+	    { printf "%-6s %-5s %-40s %17s %17s\n" mode corner net "setup before/after" "hold before/after"; \
+	      $(foreach mode,func shift,$(foreach corner,$(ECO21_PATH_CORNERS),\
+	        paste $($(level)_ECO21_REPORTS)/paths/base.$(mode).$(corner).txt $($(level)_ECO21_REPORTS)/paths/eco21.$(mode).$(corner).txt \
+	        | awk -v mode=$(mode) -v corner=$(corner) '{ printf "%-6s %-5s %-40s %8s %8s %8s %8s\n", mode, corner, $$1, $$2, $$5, $$3, $$6 }';)) \
+	    } | tee $($(level)_ECO21_REPORTS)/paths.txt;)
