@@ -94,7 +94,7 @@ ECO21_SIGNOFF_INPUTS = $(track_channel_ECO21_RESULTS)/6_final.gds $(ECO21_VIEWS)
     $(track_channel_WORK)/synth_eco21/netlist.v $(yachats_tr_WORK)/synth_eco21/netlist.v
 
 .PHONY: signoff check-release-2.0
-check-release-2.0: $(track_channel_DEF)/6_final.def $(yachats_tr_DEF)/6_final.def
+check-release-2.0: $(track_channel_RESULTS)/6_final.odb $(yachats_tr_RESULTS)/6_final.odb
 	sha256sum -c releases/2.0.def.sha256
 	@echo "check-release-2.0 PASS: release 2.0's final DEFs equal run 031's"
 

@@ -592,7 +592,9 @@ erasure, dropouts of 1, 2, 64 and 65 cycles, a pass with priors and its padding,
        chosen.
      - The plan now weighs the two: the other code changes the hard decision of each such bit 1, and the ports must
        keep every detected decision. A tie's decision now weighs 1 of 31 on about one output in 2,300.
-     - The model's figure of how often reliability 0 occurs (23 of 53,642 detected outputs in the workload case).
+     - ``scripts/reliability_study.py`` on the model: reliability 0 on 0.040% of 592,836 detected outputs, wrong
+       for 52% of them against 0.30% of all; reliability 1 on none, since without priors the metric differences are
+       even, so in the live stream the floor merges nothing.
    * - K11
      - none
      - No other part of the design reads the reliability: the loops, counters, ``SEG_VALID``, ``RT_OUTPUTS``, the

@@ -164,8 +164,9 @@ dropout of 40 cycles at the nominal rate, for example, gives 39 or 40 erasures i
 after it. The decoder should take an erasure as a bit of zero reliability. From release 2.1 ``000000`` is an
 erasure's code alone on ``soft_data``: a detected output of reliability 0 leaves as reliability 1 (``000001`` or
 ``100001``) with its decision, so the number of ``000000`` outputs between two detected outputs is the number of
-erasures of the dropout between them. The decoder should read a detected reliability of 1 as "0 or 1", the least
-confident detected value. ``100000`` is never sent. Up to release 2.0 a detected bit 1 of reliability 0 read
+erasures of the dropout between them. The live stream never gave reliability 1, so on ``soft_data`` a detected
+reliability of 1 means the detector's tie, whose decision is right about half the time; on ``rt_data`` a pass with
+priors can also give a true 1, so there it means 0 or 1. ``100000`` is never sent. Up to release 2.0 a detected bit 1 of reliability 0 read
 ``000000``, and the erasures of a dropout could not be counted at the ports.
 
 A track that restarts after reset, after ``TRACK_OFF`` or after a dropout of more than 64 cycles steps its
@@ -270,6 +271,29 @@ the spare's output by new wires and vias on the routing layers, and leave the re
 connect the group's ``buf_4`` to the nearest twig of the right clock tree as a new leaf (the tree's leaves are full at
 the kit's fanout limit of eight), drive the flop's clock from it, and its reset from the level's reset trunk. Timing,
 DRC and LVS are then signed off again on the changed layout.
+
+Release 2.1
+-----------
+
+Release 2.1 replaces release 2.0 in place, as a metal-only change of both levels. Its soft codes differ from release
+2.0's in one case alone: a detected output of reliability 0 reads ``000001`` or ``100001`` where it read ``000000`` or
+``100000``. ``000000`` is now an erasure or a pass's padding, and the decoder can count a dropout's erasures as the
+run of ``000000`` between two detected outputs (see Erasures). Latency, valid bits, ``SYMBOLS``, ``SEG_VALID`` and
+every register of the ring are as in release 2.0.
+
+Masks. Release 2.1 changes Metal1, Metal2, Metal3, Via1 and Via2 at both levels. Every cell stands where release 2.0
+placed it, fill cells included, so the base layers are release 2.0's, and Metal4, Metal5, Via3, Via4, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 are unchanged, as sign-off's frozen check shows against release 2.0's routed DEFs
+(runs 033 and 034). The partition uses 5 spare cells of its group 3 and the top 7 of its east group 11; 190 and 435
+spare cells are left (``make check-spares``).
+
+Hand-off views. The names and formats are release 2.0's; ``make handoff-2.1`` writes them into
+``build/handoff_eco21`` and checks them (8 of 8 view checks pass, run 034). Both LEFs have release 2.0's pins and
+obstructions (``flow/eco21/compare_lef.py``); the partition's lists its supply pins first. In the partition's
+Liberty views the setup arc from ``rst_n`` grows by 0.467 ns at the slow corner, since ``rst_n`` now also reaches bit
+0 of the soft-output register through the spare ``a21o`` and ``mux2``; it stays inside ``rst_n``'s budget, and the
+clock latency is unchanged (slow 1.209 to 1.328 ns). The top's Liberty values at the slow and typical corners move
+by 0.3 ps at most, and at the fast corner some tables of both levels have other index points.
 
 What the chip must guarantee
 ----------------------------

@@ -129,8 +129,9 @@ symbol gave no output. A soft output is sign and magnitude, and since release 2.
      - never sent
      - never sent
 
-The detector's reliability 0 leaves as 1 (``000001`` or ``100001``), so reliability 1 of a detected output stands for
-0 or 1. On ``rt_data`` the last erasures of a short segment that ends in a dropout run into the padding, and the two
+The detector's reliability 0 leaves as 1 (``000001`` or ``100001``). Without priors the detector's reliabilities are
+even or 31, so on ``soft_data`` reliability 1 is always the detector's 0; on ``rt_data`` a pass with priors can give
+a true 1 as well. On ``rt_data`` the last erasures of a short segment that ends in a dropout run into the padding, and the two
 read alike. Up to release 2.0 a detected bit 1 of reliability 0 read ``000000`` like an erasure, and bit 0 of reliability 0
 read ``100000``.
 

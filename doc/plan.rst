@@ -1445,8 +1445,13 @@ detector gives reliability 0 where its two best paths tie, which happens for abo
 the workload (23 of 53,642 across the four tracks). Such an output still carries its hard decision, which is the best
 the detector has, and the decoder now reads it as the least confident detected value rather than as no information.
 The decoder sees the reliability of a detected output as ``max(rel, 1)``: magnitudes 0 and 1 of detected outputs merge
-into 1, all others are as before, and only an erasure or padding reads 0. A tie's decision is a tie-break, so the
-decoder gives weight 1 of 31 to a decision that is right about half the time, on one output in 2,300, where it used
+into 1, all others are as before, and only an erasure or padding reads 0. In the live stream nothing merges: without
+priors every branch metric has the parity of its interpolant, so the metric differences are even and the detector
+never gives reliability 1 (none of 592,836 outputs in ``scripts/reliability_study.py``, none of 350,851 detected
+outputs in release 2.0's cases), and a live reliability of 1 always means a tie. A pass with priors can give odd
+differences, and there 0 and 1 merge (82 outputs of reliability 1 among 83,490 pass outputs of release 2.0's cases).
+A tie's decision is a tie-break, wrong for 52% of such outputs in the study (124 of 239), against 0.30% of all
+detected outputs, so the decoder gives weight 1 of 31 to a decision that is right about half the time, where it used
 to give 0. The other way to free ``000000``, sending every detected output of reliability 0 as ``100000``, keeps
 every reliability exact but changes the hard decision of each such bit 1, and the ports must keep every detected
 decision. In the RTL the rule is the detector's output, ``soft_data = valid ? {~u, max(rel, 1)} : 0``, which feeds

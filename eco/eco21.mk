@@ -12,7 +12,8 @@ ECO21_FILES := $(shell git ls-files -- Makefile design.json designs flow/flow.mk
 $(eval $(call stamp_rule,eco21_sources,$(ECO21_PATCHES) $(ECO21_FILES)))
 $(ECO21_SRC)/done: $(call stamp,eco21_sources)
 	@test -n "$(ECO21_FILES)" -a -n "$(ECO21_PATCHES)" || { echo "no project files or patches listed"; exit 1; }
-	work=$(ECO21_SRC).new.$$$$; rm -rf $$work && mkdir -p $$work && \
+	@echo "copying $(words $(ECO21_FILES)) project files to $(ECO21_SRC) and applying $(words $(ECO21_PATCHES)) patches"
+	@work=$(ECO21_SRC).new.$$$$; rm -rf $$work && mkdir -p $$work && \
 	tar cf - $(ECO21_FILES) | tar xf - -C $$work && \
 	for patch in $(ECO21_PATCHES); do \
 	    echo "applying $$patch"; \
@@ -80,3 +81,11 @@ eco21-checks: $(ECO21_SRC)/done
 
 eco21-check-%: $(ECO21_SRC)/done
 	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(ECO21_SRC) check-$* $(ECO21_CHECK_VARIABLES)
+
+# the hold report of release 2.1's layouts and sign-off runs, in build/checks_eco21/hold
+.PHONY: eco21-hold-report
+eco21-hold-report: $(ECO21_SRC)/done
+	GIT_DIR=$(CURDIR)/.git $(MAKE) --no-print-directory -C $(ECO21_SRC) hold-report $(ECO21_CHECK_VARIABLES) \
+	    HOLD_DIR=$(ECO21_CHECK_DIR)/hold HOLD_RUN=033 \
+	    HOLD_SIGNOFF_track_channel=$(abspath $(SIGNOFF_OUT))/track_channel_eco21 \
+	    HOLD_SIGNOFF_yachats_tr=$(abspath $(SIGNOFF_OUT))/yachats_tr_eco21
