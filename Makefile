@@ -38,6 +38,14 @@ help:
 	@echo "make correlation    the flow's slack against sign-off's, 20 worst paths a mode and corner"
 	@echo "make flow-parts     cells of the top's parts, each synthesized alone"
 	@echo "make flow-place-LEVEL, flow-views-track_channel, flow-check-LEVEL   physical stages"
+	@echo "make eco21-sources  release 2.1's patches applied to a copy in build/eco21/src, with its cases"
+	@echo "make eco21-bench     signoff lock, design and bench of release 2.1 at both levels; eco21-mutants likewise"
+	@echo "make eco21-against-2.0   release 2.1's bench run erasures on release 2.0's RTL, which must fail"
+	@echo "make eco21-LEVEL     release 2.1's ECO of a level on release 2.0's routed database; eco21-views, the partition's views"
+	@echo "make eco21-equivalence-LEVEL   the ECO'd netlist against the patched RTL"
+	@echo "make eco21-report, eco21-paths, eco21-pictures   the ECO's changes, slack through its nets, its pictures"
+	@echo "make eco21-checks    the own checks on release 2.1's layouts; eco21-check-NAME for one"
+	@echo "make eco21-fault, eco21-compare-lef, eco21-hold-report, handoff-2.1   the ECO's fault, LEF, hold report, views"
 
 # reference model and cases
 .PHONY: cases test-model

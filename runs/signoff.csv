@@ -110,6 +110,25 @@ yachats_tr_eco12,setup_slack_ns,0.116676
 yachats_tr_eco12,synth_cells,32029
 yachats_tr_eco12,timed_endpoints,39237
 yachats_tr_eco12,wire_length_um,3.45192e+06
+yachats_tr_eco21,bench_floored_rt_outputs,50
+yachats_tr_eco21,bench_floored_soft_outputs,121
+yachats_tr_eco21,bench_latency_cycles,34
+yachats_tr_eco21,bench_rt_aligned_pct,93.1
+yachats_tr_eco21,bench_rt_pass_cycles,6176
+yachats_tr_eco21,bench_soft_per_kcycle,990
+yachats_tr_eco21,cell_area_um2,868203
+yachats_tr_eco21,core_area_um2,4.91909e+06
+yachats_tr_eco21,die_area_um2,5.14088e+06
+yachats_tr_eco21,excepted_endpoints,108
+yachats_tr_eco21,exceptions,14
+yachats_tr_eco21,hold_slack_ns,0.116294
+yachats_tr_eco21,max_delays_ns,71.426
+yachats_tr_eco21,period_ns,7.142
+yachats_tr_eco21,power_mw,69.2916
+yachats_tr_eco21,setup_slack_ns,0.0703
+yachats_tr_eco21,synth_cells,33221
+yachats_tr_eco21,timed_endpoints,39429
+yachats_tr_eco21,wire_length_um,3.58738e+06
 yachats_tr_r2,bench_latency_cycles,34
 yachats_tr_r2,bench_rt_aligned_pct,93.1
 yachats_tr_r2,bench_rt_pass_cycles,6176
