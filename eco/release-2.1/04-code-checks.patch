@@ -1,5 +1,5 @@
 diff --git a/scripts/checks.mk b/scripts/checks.mk
-index 86f422b..61f9cad 100644
+index 86f422b..1de27a9 100644
 --- a/scripts/checks.mk
 +++ b/scripts/checks.mk
 @@ -178,7 +178,9 @@ check-scan-coverage: check-scan
@@ -13,6 +13,18 @@ index 86f422b..61f9cad 100644
  CHECK_SPARE_GROUPS_track_channel = 15
  CHECK_SPARE_GROUPS_yachats_tr = 34
  CHECK_SPARE_DISTANCE_track_channel = 200
+@@ -210,9 +212,8 @@ check-flat-timing:
+ 	    test -s $$file || { echo "$$file: missing, sign-off has not run on this layout"; status=1; }; \
+ 	done; \
+ 	if [ $$status -ne 0 ]; then echo "check-flat-timing FAIL"; exit 1; fi; \
+-	for level in track_channel yachats_tr; do \
+-	    echo "$$level: $$(ls -l --time-style=+%F.%R $(SIGNOFF_OUT)/$${level}_r2/layout/final.v | awk '{print $$7, $$6}')"; \
+-	done; \
++	$(foreach level,track_channel yachats_tr,\
++	    echo "$(level): $$(ls -l --time-style=+%F.%R $(call signoff_netlist,$(level)) | awk '{print $$7, $$6}')"; ) \
+ 	$(foreach mode,func shift,$(foreach role,$(VIEW_ROLES),\
+ 	    CORNERS=$(role) CORNER_ROLE=$(role) MODE=$(mode) SDC=constraints/yachats_tr/$(mode).sdc CLOCK_TREES=1 \
+ 	    $(call check_flat_signoff,$(role)) $(CHECK_PNR_RUN) scripts/flat_timing.tcl \
 diff --git a/scripts/gate_check.mk b/scripts/gate_check.mk
 index b94bfbb..e5962b0 100644
 --- a/scripts/gate_check.mk
