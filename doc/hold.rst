@@ -9,6 +9,288 @@ later, and the gate is part of the partition's tree. A path whose launch and cap
 sees the whole latency difference between them as hold slack, so most hold cells sit where paths cross trees or meet
 the SRAMs, whose address and write-data pins need about a nanosecond of hold at the slow corner.
 
+Release 2.1
+-----------
+
+Release 2.1 is a metal-only ECO on release 2.0's routed levels (run 033): no cell was added, moved or resized, so the
+hold and delay cells and the clock trees are release 2.0's. The ECO's new logic lengthens the paths that it joins,
+and hold through every changed net rose or stayed (``make eco21-paths``): the least, at the fast corner, from +0.214 to
++0.266 ns in the partition and from +0.278 to +0.345 ns at the top. Hold still binds at the fast corner: +0.120 ns
+in the partition, +0.116 ns at the top by the partitions' views and +0.118 ns in the flat check, on the ring's input
+``ring_in_data[3]``, as in release 2.0. The tables below are those that ``make eco21-hold-report`` wrote from run
+033's layouts and sign-off runs, as generated.
+
+.. list-table:: Hold and delay cells by cause (run 033, track_channel 6_final, yachats_tr 6_final)
+   :header-rows: 1
+
+   * - Cause
+     - Partition cells
+     - um2
+     - Share
+     - Top cells
+     - um2
+     - Share
+   * - SRAM address, write data and controls
+     - 0
+     - 0
+     - 0.00%
+     - 221
+     - 2,651
+     - 0.31%
+   * - sclk to dclk handoff, both ways
+     - 0
+     - 0
+     - 0.00%
+     - 164
+     - 1,706
+     - 0.20%
+   * - crossings between trees timed in shift
+     - 0
+     - 0
+     - 0.00%
+     - 77
+     - 586
+     - 0.07%
+   * - sample and scan inputs
+     - 63
+     - 880
+     - 0.35%
+     - 0
+     - 0
+     - 0.00%
+   * - the rest: partition outputs into top registers
+     - 52
+     - 468
+     - 0.19%
+     - 2
+     - 22
+     - 0.00%
+   * - the rest: other ports
+     - 31
+     - 383
+     - 0.15%
+     - 174
+     - 1,609
+     - 0.19%
+   * - the rest: paths inside one tree
+     - 0
+     - 0
+     - 0.00%
+     - 1339
+     - 9,732
+     - 1.12%
+   * - all hold and delay cells
+     - 146
+     - 1,731
+     - 0.69%
+     - 1977
+     - 16,306
+     - 1.88%
+   * - budget, 8% of standard-cell area
+     - 
+     - 20,080
+     - 8%
+     - 
+     - 69,224
+     - 8%
+
+.. list-table:: Worst hold slack in ns (run 033)
+   :header-rows: 1
+
+   * - Level
+     - From
+     - func slow
+     - func typical
+     - func fast
+     - shift slow
+     - shift typical
+     - shift fast
+   * - Partition
+     - sign-off
+     - +0.359
+     - +0.205
+     - +0.120
+     - +0.359
+     - +0.205
+     - +0.120
+   * - Top, partitions by their timing views (estimate)
+     - sign-off
+     - +0.356
+     - +0.216
+     - +0.116
+     - +0.356
+     - +0.226
+     - +0.128
+   * - Flat, both levels' netlists
+     - flat check
+     - +0.357
+     - +0.205
+     - +0.118
+     - +0.357
+     - +0.205
+     - +0.120
+
+.. list-table:: Clock arrival in ns, shortest / mean / longest, flat (run 033)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - sclk, top registers
+     - 2.313 / 2.404 / 2.472
+     - 1.471 / 1.533 / 1.576
+     - 0.998 / 1.042 / 1.077
+     - 5.1
+   * - sclk, SRAM clock pins
+     - 1.785 / 1.869 / 1.966
+     - 1.121 / 1.172 / 1.230
+     - 0.759 / 0.794 / 0.833
+     - 5.1
+   * - sclk, u_track0 clk pin
+     - 1.032 / 1.032 / 1.032
+     - 0.662 / 0.662 / 0.662
+     - 0.456 / 0.456 / 0.456
+     - 
+   * - sclk, u_track0 registers
+     - 2.232 / 2.319 / 2.351
+     - 1.406 / 1.470 / 1.494
+     - 0.947 / 1.000 / 1.025
+     - 5.1
+   * - sclk, u_track1 clk pin
+     - 1.032 / 1.032 / 1.032
+     - 0.662 / 0.662 / 0.662
+     - 0.456 / 0.456 / 0.456
+     - 
+   * - sclk, u_track1 registers
+     - 2.232 / 2.319 / 2.351
+     - 1.407 / 1.471 / 1.494
+     - 0.947 / 1.001 / 1.025
+     - 5.1
+   * - sclk, u_track2 clk pin
+     - 1.036 / 1.036 / 1.036
+     - 0.665 / 0.665 / 0.665
+     - 0.457 / 0.457 / 0.457
+     - 
+   * - sclk, u_track2 registers
+     - 2.236 / 2.323 / 2.355
+     - 1.409 / 1.473 / 1.496
+     - 0.949 / 1.002 / 1.027
+     - 5.1
+   * - sclk, u_track3 clk pin
+     - 1.036 / 1.036 / 1.036
+     - 0.665 / 0.665 / 0.665
+     - 0.457 / 0.457 / 0.457
+     - 
+   * - sclk, u_track3 registers
+     - 2.236 / 2.323 / 2.355
+     - 1.409 / 1.473 / 1.496
+     - 0.949 / 1.002 / 1.027
+     - 5.1
+   * - dclk registers
+     - 2.416 / 2.442 / 2.462
+     - 1.521 / 1.544 / 1.556
+     - 1.027 / 1.050 / 1.056
+     - 5.1
+   * - rclk registers
+     - 2.928 / 2.930 / 2.932
+     - 1.885 / 1.888 / 1.890
+     - 1.308 / 1.310 / 1.313
+     - 5.1
+   * - tclk, every register (shift)
+     - 1.887 / 2.466 / 2.575
+     - 1.183 / 1.565 / 1.638
+     - 0.804 / 1.067 / 1.122
+     - 5.1
+
+.. list-table:: Skew and alignment in ns, flat (run 033)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - u_track0 skew
+     - 0.119
+     - 0.088
+     - 0.078
+     - 0.5
+   * - u_track1 skew
+     - 0.119
+     - 0.087
+     - 0.078
+     - 0.5
+   * - u_track2 skew
+     - 0.119
+     - 0.087
+     - 0.078
+     - 0.5
+   * - u_track3 skew
+     - 0.119
+     - 0.087
+     - 0.078
+     - 0.5
+   * - partition's own tree, clk pin to registers (mean)
+     - 1.287 to 1.287
+     - 0.808 to 0.809
+     - 0.544 to 0.545
+     - 
+   * - partition registers less top registers (means)
+     - -0.085 to -0.081
+     - -0.063 to -0.060
+     - -0.042 to -0.040
+     - 
+   * - SRAM clock pins less top registers (means)
+     - -0.535
+     - -0.361
+     - -0.248
+     - 
+   * - sclk skew, every sink
+     - 0.687
+     - 0.455
+     - 0.318
+     - 0.8
+   * - dclk less sclk, sclk to dclk endpoints
+     - +0.014 to +0.219
+     - -0.001 to +0.141
+     - -0.008 to +0.107
+     - 0.3
+   * - sclk less dclk, dclk to sclk endpoints
+     - -0.095 to +0.016
+     - -0.047 to +0.012
+     - -0.030 to +0.005
+     - 0.3
+
+.. list-table:: Latency at the ports in simulation (run 033 netlists)
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Routed netlist
+   * - smp_data to soft_data, first of a pair (sclk cycles)
+     - 34
+     - 34
+   * - smp_data to soft_data, second of a pair
+     - 33
+     - 33
+   * - partition smp_data to soft_data
+     - 32
+     - 32
+   * - timing loop, through the error detectors
+     - 17
+     - 17
+   * - timing loop, earliest answer through revised decisions
+     - 9
+     - 9
+   * - partition timing loop, through the error detectors
+     - 17
+     - 17
+   * - re-timing pass, workload case
+     - 6176
+     - 6176
+
 Release 2.0
 -----------
 

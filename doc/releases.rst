@@ -2,7 +2,7 @@ Release notes
 =============
 
 The releases before the current one, each with its targets and results and the runs that made them. The current
-release is in the README. Release 2.0's routed top is ``images/yachats_tr_routed_r2.png``, release 1.2's
+release is in the README. Release 2.0's routed top is ``images/yachats_tr_routed.png``, release 1.2's
 ``images/yachats_tr_eco12_routed.png``.
 
 Release 2.0

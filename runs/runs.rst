@@ -365,3 +365,15 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 251,044 / 868,203
+   * - 033-release-2.1-eco
+     - 28687e7
+     - both
+     - release 2.1 as a metal-only ECO on release 2.0's routed levels: 5 and 7 spare cells, 15 and 21 nets rerouted on
+       Metal1 to Metal3, Metal4 and above and the base layers unchanged; SIGNOFF PASS at both levels; power 13.80 and
+       69.29 mW; both equivalence proofs EQUIVALENT; own checks and views passed
+     - +0.070
+     - 0
+     - +0.116 (fast)
+     - 0
+     - 0
+     - 251,044 / 868,203
