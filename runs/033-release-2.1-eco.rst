@@ -112,6 +112,35 @@ eco21-report``):
      - 21 of 51,029: 7 spare outputs, 9 nets read or cut, 5 ties
      - Metal1, Metal2, Metal3, Via1, Via2
 
+The top's report, each changed net with its pin count and layers before and after (``-`` for a spare's output that
+had no wires)::
+
+    yachats_tr: nets changed: 21 of 51029 (the ECO lists 21)
+      net                                             pins layers before                  layers after
+      _10682_                                       2    2 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      _10683_                                       3    4 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      _10686_                                       3    4 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      _10689_                                       3    4 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      _10692_                                       3    4 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      _10717_                                       2    2 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      net11691                                      8    9 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      net11701                                      8    9 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      net4778                                       8    9 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_049_                           8    5 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_097_                           5    3 Metal1 Metal2 Metal3 Via1 Via2 Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_099_                           1    2 -                              Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_160_                           6    5 Metal1 Metal2 Via1             Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_232_                           5    1 Metal1 Metal2 Metal3 Via1 Via2 -
+      u_spares_east/_233_                           1    2 -                              Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_234_                           1    2 -                              Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_273_                           7    2 Metal1 Metal2 Via1             Metal1 Metal2 Via1
+      u_spares_east/_274_                           1    3 -                              Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_315_                           1    2 -                              Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_348_                           1    2 -                              Metal1 Metal2 Metal3 Via1 Via2
+      u_spares_east/_374_                           1    2 -                              Metal1 Metal2 Metal3 Via1 Via2
+      spares used in u_spares_east/g_spare[11]: 7, u_a21o u_a21oi u_inv_0 u_mux2 u_nand2_0 u_nor2_0 u_nor2_1
+      masks changed: Metal1 Metal2 Metal3 Via1 Via2
+
 Every changed net had wires on Metal1 to Metal3 only in release 2.0 and has them there now, so Metal4, Metal5, Via3,
 Via4 and the top metals are unchanged, on the first attempt. No cell was added, removed, moved or resized.
 
