@@ -377,3 +377,15 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 251,044 / 868,203
+   * - 034-release-2.1
+     - a196f86
+     - both
+     - release 2.1 from a clean clone: release 2.0's DEFs equal to run 031's, the ECO'd DEFs to run 033's, SIGNOFF
+       PASS at both levels with the records compared, own checks, LEF comparison and the ECO's fault passed; releases
+       1.0 to 1.2 rebuilt equal to runs 015, 016, 017 and 027; views checked
+     - +0.070
+     - 0
+     - +0.116 (fast)
+     - 0
+     - 0
+     - 251,044 / 868,203

@@ -29,6 +29,13 @@ and `signoff/yachats_tr_eco21.toml`, each with its level's locked limits of rele
 release 2.0's base layers, ports, pins, pin order and outline and holds Metal4 and above, and its own goal on the
 nets rerouted.
 
+Release 2.1 is commit `a196f86`. A clean clone of it, with an empty build folder and an empty home folder, ran `make
+signoff` in 91 minutes, `make signoff-1.2` beside it in 47 and then `make handoff-2.1` (run 034): release 2.0's DEFs
+equal byte for byte to run 031's, the ECO'd DEFs to run 033's, SIGNOFF PASS on `track_channel_eco21` and
+`yachats_tr_eco21` with their records compared, every own check, the LEF comparison and the ECO's fault passing,
+releases 1.0 to 1.2 rebuilt as released, and all 8 view checks passing. The commits after it change only documents.
+To rebuild release 2.1, clone that commit and run `make signoff`, `make signoff-1.2` and `make handoff-2.1`.
+
 | Target | Specification | Release 2.1 | Run |
 | --- | --- | --- | --- |
 | The erasure's code | `000000` is never a detected output at `soft_*` and `rt_*`, every detected output keeps its decision | bench run `erasures` counts each dropout's erasures from the ports (3,624 on `soft_*`, 1,617 on `rt_*`) against the model, finds no detected `000000` and reaches 121 and 50 floored outputs; it fails on release 2.0's RTL | 033 |
@@ -45,8 +52,8 @@ nets rerouted.
 | Clock tree | sclk skew 0.8 ns flat, 0.5 ns in a partition; insertion 5.1 ns | release 2.0's tree: 0.687 ns flat, 0.119 ns in a partition, 1.785 to 2.472 ns | 033 |
 | Hold buffers | under 8% of cell area at each level | 0.69% and 1.88%, release 2.0's | 033 |
 | Starting utilization | 58% and 52% | 58.6%; 55.4% at the top, not met (listed) | 031 |
-| Hand-off views | `make handoff-2.1`; LEF pins and obstructions as release 2.0's | 8 of 8 view checks PASS; pins and obstructions equal at both levels | 033 |
-| Older releases | release 2.0's DEFs equal to run 031's; releases 1.0 to 1.2 as released | `make check-release-2.0` PASS; `make signoff-1.2` | 033, 034 |
+| Hand-off views | `make handoff-2.1`; LEF pins and obstructions as release 2.0's | 8 of 8 view checks PASS; pins and obstructions equal at both levels | 033, 034 |
+| Older releases | release 2.0's DEFs equal to run 031's; releases 1.0 to 1.2 as released | `make check-release-2.0` PASS; `make signoff-1.2` PASS from a clean clone | 033, 034 |
 
 ## Open
 
@@ -62,7 +69,6 @@ Each is listed in `signoff/pending`, the design review or a run record:
   `000000` as the specification gives it (design review K3).
 - After a decoder reset alone (`drst_n`) passes cannot be placed until the next `srst_n` (design review P3), and 93.1%
   of pass outputs sit at the live output's instant (plan, Re-timing engine).
-- Release 2.1's release run from a clean clone is the next step (see below).
 
 ## Building
 
