@@ -607,3 +607,21 @@ erasure, dropouts of 1, 2, 64 and 65 cycles, a pass with priors and its padding,
      - The logic equations at both levels, in reset, when not valid and in erasure cycles. Found right.
      - None needed.
      - The equivalence proofs of the ECO'd partition and top against the patched RTL.
+
+The tests and runs of the table, as they came out on release 2.1's signed-off layouts (runs 033 and 034):
+
+- K1, K2 and K3: the run ``erasures`` passes at both levels on the patched copy, on RTL and on gates. Its release 2.1
+  session counted 3,624 erasures in 111 dropouts on ``soft_data`` and 1,617 in 46 dropouts and 32 padding outputs on
+  ``rt_data``, each equal to the model, and reached 121 and 50 floored outputs, 4 and 1 of them next to an erasure.
+  The run fails on release 2.0's RTL (``make eco21-against-2.0``).
+- K4, K5 and K12: ``make eco21-equivalence-track_channel`` and ``make eco21-equivalence-yachats_tr`` end EQUIVALENT,
+  and sign-off's ``equiv``, ``rtl`` and ``gatesim`` pass at both levels, the run ``reset_dclk`` on gates included.
+- K7: ``make eco21-bench`` passes with twelve runs, and ``check-gate-top`` narrowed to the changed bit passes with 0
+  mismatches and fails on a detector that floors to 2. Coverage and mutants pass sign-off's bars at both levels with
+  release 2.0's survivors only.
+- K8: sign-off's ``frozen`` finds 0 changes on the base layers and on Metal4, Via3, Metal5, Via4 and the top metals
+  at both levels, and ``drc`` and ``antenna`` pass.
+- K9: sign-off's ``slack`` passes in both modes at every corner, with release 2.0's worst slacks; ``make eco21-paths``
+  gives the slack through each changed net before and after (run 033).
+- K10: ``scripts/reliability_study.py`` as in the table.
+- K11: the existing runs pass on the patched copy.
