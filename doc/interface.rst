@@ -195,8 +195,8 @@ Register ring
 
 A frame is four bytes on ``ring_in_data`` in consecutive rclk cycles with ``ring_in_frame`` high. A request for
 this node with ``ring_in_frame`` high for fewer than four cycles is not answered, and bytes after the fourth are
-ignored. A short frame for another node is forwarded as it arrives, because forwarding delays it by one cycle only, and
-the node it was meant for drops it.
+ignored, also in a frame that is forwarded. A short frame for another node is forwarded as it arrives, because
+forwarding delays it by one cycle only, and the node it was meant for drops it.
 
 .. list-table::
    :header-rows: 1
@@ -219,11 +219,13 @@ the node it was meant for drops it.
 
 A request with a hop count other than 0 is forwarded with the hop count less one. A response is forwarded unchanged.
 Forwarding delays a frame by one rclk cycle. A request with hop count 0 is for this node: the node performs the access
-and then sends a response frame. The status is 0 for success, 1 when the sclk domain is or was in reset during the
+and then sends a response frame. At the rated clocks the first byte of a response follows the last byte of its request
+by at most six rclk cycles. The status is 0 for success, 1 when the sclk domain is or was in reset during the
 access (nothing is written, and read data are 0), and 2 for an address with no register (read data are 0). The ring
-carries one request at a time: the controller waits for the response before it sends the next request. A response
-that is ready while a frame is being forwarded waits until that frame has passed. A frame that arrives while the node
-sends its own response, or a request for this node while it is still busy with one, breaks that rule and is dropped.
+carries one request at a time: the controller waits for the response before it sends the next request. A frame that
+arrives while the node is busy with a request breaks that rule. A request for this node is then dropped, and any other
+frame is forwarded or dropped. The response is still sent whole, but it can leave back to back with a forwarded frame,
+in either order, and the next node then reads the two as one frame.
 A write's response echoes the written data whatever its status, and a read's data are 0 unless the status is 0.
 When idle, ``ring_out_data`` and ``ring_out_frame`` are 0.
 
@@ -276,8 +278,8 @@ Top registers
      - read, write 1 to clear bits 12:8
      - 0
      - bit 0 pass running, bits 2:1 track of the running or last pass, bit 3 that pass uses priors, bit 4 waiting
-       for an acknowledge, bits 7:5 requests queued; sticky: bit 8 request refused, bit 9 short segment, bit 10 ended by
-       abort, bit 11 ended by the stall limit, bit 12 ended by ``drst_n``
+       for an acknowledge, bits 7:5 requests queued; sticky: bit 8 request refused, bit 9 short segment (set with the
+       first padding output), bit 10 ended by abort, bit 11 ended by the stall limit, bit 12 ended by ``drst_n``
    * - 0x06
      - ``RT_LOOP``
      - read, write
@@ -335,9 +337,15 @@ Top registers
 ``TRACK_STATE`` bit 3 is set from a request's acceptance to the track's freeze. The segment registers and
 ``TRACK_STATE`` bits 11:8 keep their values after the track resumes, until its next freeze. ``RT_REQUEST`` reads back
 the last value written, even when that request was refused. The queue is served strictly in request order, so a track
-whose freeze is still pending holds back the tracks queued behind it. A pass ends early on the first stalled cycle past
+whose freeze is still pending holds back the tracks queued behind it. A waiting pass starts within two sclk cycles of
+the last of its track's freeze, the end of the pass before it and the acknowledge of an early end, or within seven sclk
+cycles of the release of ``drst_n`` if that is later. A pass ends early on the first stalled cycle past
 ``RT_STALL_LIMIT`` consecutive ones; a cycle without a stall starts the count again. ``RT_OUTPUTS`` counts the outputs
-taken into the output packer, so after an early end it may count one output that never reached ``rt_data``.
+taken into the output packer, so after an early end it may count outputs that never reached ``rt_data``: one after an
+abort or the stall limit, and up to seven after ``drst_n``.
+
+The engine uses ``RT_LOOP`` and ``RT_NOMINAL`` as they stand in each cycle, so a write during a pass changes the rest of
+that pass.
 
 Sample indices count the valid samples of the track since ``srst_n`` (16 bits, wrapping). Symbol numbers count the
 track's interpolants since ``srst_n`` (16 bits, wrapping), so the live soft output of symbol number S is the (S+1)-th
@@ -397,9 +405,9 @@ Track t's registers are at ``0x40 + 16t`` plus the local address below, which th
      - 0
      - symbol counter
 
-While ``TRACK_OFF`` is set, the track takes ``smp_valid`` as 0: no sample enters the channel, ``buf_valid`` stays low
-and the top's buffer records nothing for the track. ``CONTROL`` reads back the bit as written. Samples resume with the
-first valid sample after the bit is cleared.
+While ``TRACK_OFF`` is set, the track takes ``smp_valid`` as 0: no sample enters the channel, ``buf_valid`` stays low,
+and the top's buffer records the time as a dropout, at most 64 markers. ``CONTROL`` reads back the bit as written.
+Samples resume with the first valid sample after the bit is cleared.
 
 Datapath clock gate
 -------------------
@@ -468,14 +476,17 @@ Where requests meet
        early end meet in one cycle, each sets its own flag.
    * - An acknowledge with no early end waiting
      - Ignored.
+   * - An abort and an acknowledge in one ``RT_COMMAND`` write while a pass runs
+     - The pass ends early and waits for a later acknowledge, since no early end was waiting when the write came.
    * - Priors offered with no pass, or after N priors have been taken
      - ``prior_ready`` is low, so no transfer takes place and ``prior_valid`` is ignored.
    * - Samples while a track is frozen
      - The live channel runs on; the buffer records nothing until the pass ends.
    * - A request while the track's pack register is partly full and no more samples come
      - The dropout's first 64 cycles record markers, which may fill the word, and the track then freezes at that word's
-       end. Otherwise, after 64 cycles without a byte the word is padded with zeros and written, the track freezes, and
-       ``TRACK_STATE`` bits 11:8 give the real bytes of that word; the pass stops after them.
+       end. Otherwise, after 64 cycles without a byte, counted from the request, the word is padded with zeros and
+       written, the track freezes, and ``TRACK_STATE`` bits 11:8 give the real bytes of that word; the pass stops after
+       them.
 
 Resets
 ------
@@ -490,9 +501,11 @@ Resets
      - Resets every sclk register: the partitions, buffer writers, queue, engine, FIFO, registers to their reset values,
        pair registers. Queued requests are lost. After the reset each partition's datapath clock gate stays closed until
        the track's first sample, so ``PHASE`` and ``SYMBOLS`` read 0 until then.
-     - ``smp_valid`` ignored; ``soft_valid`` and ``rt_valid`` 0 from the first dclk edge after the dclk side sees the
-       reset; ``prior_ready`` 0; a ring access to this node that overlaps the reset, from the end of its request
-       frame to the start of its response, is answered with status 1.
+     - ``smp_valid`` ignored; ``soft_valid`` and ``rt_valid`` 0 from the second dclk edge after the assertion;
+       ``prior_ready`` 0 from the assertion; a ring access to this node that overlaps the reset, from the end of its
+       request frame to the start of its response, is answered with status 1; a reset that starts less than two rclk
+       cycles before the response, or ends less than four rclk cycles before the end of the request frame, may give
+       either status.
    * - ``drst_n``
      - Resets the dclk registers (soft and re-timing output registers, prior input register, ``prior_ready``). A pass
        in progress ends early with bit 12; the live tracks run on.

@@ -600,14 +600,14 @@ the steps before that sample reaches ``x0``.
 **Freeze.** A re-timing request for a track that records and has at least one sample since it last resumed freezes
 the track. The writer freezes in the first cycle after the request in which its pack register is empty, so the segment
 ends on a whole word at most eight bytes after the request, and a byte arriving in the cycle of the freeze is not
-recorded. If the bytes stop with the pack register partly full, the writer counts the cycles without a byte (a byte
-restarts the count), and in the 64th such cycle it pads the word with zeros, writes it and freezes. It records how
-many of the segment's last word's bytes are real (1 to 8, so 8 for a full word) so that the pass stops there. A frozen
-writer records nothing, while ``sample_index`` and the valid-output count go on. At the freeze the writer latches the
-segment for the decoder: its first checkpoint, its length in words, the index of its first sample, the index that the
-next sample would have had, the symbol number of its first sample (the checkpoint's ``lp_symbol``) and the
-checkpoint's ``valid``. A freeze less than 28 cycles after that checkpoint was saved latches ``valid`` when it is
-written. When the track's pass ends, the writer resumes at pointer 0 with ``words`` at 0.
+recorded. If the bytes stop with the pack register partly full, the writer counts the cycles without a byte from the
+request on (a byte restarts the count), and in the 64th such cycle it pads the word with zeros, writes it and freezes.
+It records how many of the segment's last word's bytes are real (1 to 8, so 8 for a full word) so that the pass stops
+there. A frozen writer records nothing, while ``sample_index`` and the valid-output count go on. At the freeze the
+writer latches the segment for the decoder: its first checkpoint, its length in words, the index of its first sample,
+the index that the next sample would have had, the symbol number of its first sample (the checkpoint's ``lp_symbol``)
+and the checkpoint's ``valid``. A freeze less than 28 cycles after that checkpoint was saved latches ``valid`` when it
+is written. When the track's pass ends, the writer resumes at pointer 0 with ``words`` at 0.
 
 A track's SRAMs see only writes while it records and only reads while it is frozen, so the single port never has to
 choose. The SRAM wrapper ties ``A_DLY`` to 1, the bit mask to all ones and the BIST inputs to 0.
