@@ -13,8 +13,9 @@ import numpy as np
 if __package__ in (None, ""):
     sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent))
 
+import model.channel
 from model.analysis import output_instants
-from model.channel import CONTROL_RESET, IDLE_LIMIT, NOMINAL_RESET, Control, TrackChannel
+from model.channel import CONTROL_RESET, IDLE_LIMIT, NOMINAL_RESET, OUTPUT_TAP, Control, Detector, TrackChannel
 from model.engine import BUFFER_WORDS, GAP_LIMIT, MARKER, VALID_DELAY, WORD_SAMPLES, BufferWriter, retime
 from model.readback import make_track
 
@@ -76,8 +77,15 @@ ERASURE_SPACING = (50, 110)
 ERASURE_SERIES_START = 2000
 ACCESS_LINES = 170
 
-# soft*.hex: bit 7 of a word marks an erasure
+# soft*.hex: bit 7 of a word marks an erasure, bit 6 a detected output whose reliability was 0 before the floor
 ERASURE_FLAG = 1 << 7
+FLOOR_FLAG = 1 << 6
+
+# kind*.hex: what each pass output is in the model
+KIND_DETECTED = 0
+KIND_FLOORED = 1
+KIND_ERASURE = 2
+KIND_PADDING = 3
 
 # passes.hex flags: a reset that the bench applies while the pass replays its longest run of markers, and a
 # request that the bench times to reach the writer at its line
@@ -157,6 +165,37 @@ class PassOutcome:
     mark: int = 0
     alternatives: list = field(default_factory=list)
     clamped: list = field(default_factory=list)
+    kinds: list = field(default_factory=list)
+
+
+# reliability before the floor
+
+class RecordingDetector(Detector):
+    """The detector, keeping the reliability of every valid output as it stood before the floor of release 2.1
+    (a detected output of reliability 0 leaves with 1)."""
+
+    log = None
+
+    def entry(self, position):
+        valid, bit, reliability, line = super().entry(position)
+        if position == OUTPUT_TAP and valid and RecordingDetector.log is not None:
+            RecordingDetector.log.append(reliability)
+        return valid, bit, reliability, line
+
+
+def logged(function, *args, **kwargs):
+    """Runs function with the detector's log on, and returns its result and the reliabilities of its outputs."""
+    RecordingDetector.log = []
+    try:
+        return function(*args, **kwargs), RecordingDetector.log
+    finally:
+        RecordingDetector.log = None
+
+
+def logged_retime(*args, **kwargs):
+    result, raw = logged(retime, *args, **kwargs)
+    result.raw = raw
+    return result
 
 
 # gap placement
@@ -825,6 +864,56 @@ def retime_corners_case():
     )
 
 
+# the erasure code against detected outputs
+
+CODE_LENGTHS = (1, 2, 64, 65, 1, 2, 64, 65, 3, 63)
+CODE_SPACING = (90, 160)
+CODE_STOPS = {0: 2600, 1: 2700, 2: 2800}
+CODE_NOISE = 11.0
+
+
+def erasure_code_case(seed=14000):
+    speeds = (1.0, 0.995, 1.005, 1.0)
+    tracks = [TrackSpec(seed=seed + 10 * t, speed=speeds[t]) for t in range(TRACKS)]
+    rng = np.random.default_rng(seed)
+
+    # dropouts of 1, 2, 64 and 65 cycles, twice each, with a few of other lengths, in an order of each track's own
+    for spec in tracks:
+        line = 300 + int(rng.integers(0, 40))
+        while line < CODE_STOPS[2] - 200 or (spec is tracks[3] and line < 9000):
+            for length in rng.permutation(CODE_LENGTHS):
+                spec.gaps.append((line, int(length)))
+                line += int(length) + int(rng.integers(*CODE_SPACING))
+        spec.gaps = [(first, length) for first, length in spec.gaps
+                     if spec is tracks[3] or first + length + 100 < CODE_STOPS[tracks.index(spec)]]
+
+    # tracks 0 to 2 stop and a pass is requested for each, with priors on track 0 and without on the others, and
+    # track 1's pass asks for more symbols than its segment gives, so that padding follows its last erasures
+    passes, engine_free = [], 0
+    for t, priors, count in ((0, True, "full"), (1, False, "over"), (2, False, "full")):
+        line = CODE_STOPS[t] + REQUEST_DELAY
+        start = max(line + RING_LATENCY, engine_free)
+        engine_free = start + CODE_STOPS[t] + GAP_LIMIT + PASS_OVERHEAD
+        passes.append(PassSpec(line=line, track=t, priors=priors, count=count))
+    lines = engine_free + RESUME_MARGIN + FLUSH_LINES
+    for t in CODE_STOPS:
+        tracks[t].gaps.append((CODE_STOPS[t], lines - CODE_STOPS[t]))
+    tracks[3].gaps = [(first, min(length, lines - FLUSH_LINES - first)) for first, length in tracks[3].gaps
+                      if first < lines - FLUSH_LINES - 100]
+
+    return CaseSpec(
+        name="erasure_code",
+        summary=(f"Tracks 0 to 3 at tape speed nominal, -0.5%, +0.5% and nominal, with noise of {CODE_NOISE} LSB rms, "
+                 f"so that detected outputs of reliability 0 before the floor come more often than at the nominal "
+                 f"noise. Every track has dropouts of 1, 2, 64 and 65 cycles, and of 3 and 63, each length twice "
+                 f"in a series and the series repeated, in an order of its own. Tracks 0, 1 and 2 stop at lines "
+                 f"{CODE_STOPS[0]}, {CODE_STOPS[1]} and {CODE_STOPS[2]}, and a pass is requested for each, with "
+                 f"priors on track 0 and without on tracks 1 and 2. Track 1's pass asks for more symbols than its "
+                 f"segment gives, so that it ends on padding after the erasures of its stop. Track 3 runs on."),
+        lines=lines, speed=1.0, tracks=tracks, passes=passes, noise=CODE_NOISE,
+    )
+
+
 def check_ring_clearance(name, passes, ops):
     """The bench sends a timing read at the start of its window and holds the ring for a timed write or request, so
     pass requests keep clear of them."""
@@ -860,6 +949,7 @@ def case_specs():
         retime_dropouts_case(),
         retime_capacity_case(),
         retime_corners_case(),
+        erasure_code_case(),
     ]
 
 
@@ -940,6 +1030,7 @@ class TrackRun:
     instants: list
     resets: list
     tables: dict
+    floored: list = None
 
 
 def run_track(spec, number, signal, track, late):
@@ -1031,7 +1122,40 @@ def longest_erasure_run(order, count):
     return best
 
 
+def floored_outputs(outputs, raw):
+    """For each output, whether it is a detected output whose reliability was 0 before the floor."""
+    reliabilities = iter(raw)
+    flags = [False if output.erasure else next(reliabilities) == 0 for output in outputs]
+    if next(reliabilities, None) is not None:
+        raise RuntimeError("more detected outputs in the detector's log than left the channel")
+    return flags
+
+
+def pass_kinds(result, segment, count):
+    """kind*.hex words of a pass: each output's kind, and for an erasure the line of the marker whose step lost
+    its symbol."""
+    reliabilities = iter(result.raw)
+    lost = iter(result.lost)
+    words = []
+    for erasure in result.order[:count]:
+        if erasure:
+            position, _ = next(lost)
+            words.append((segment.lines[position] & 0xFFFFFF) << 8 | KIND_ERASURE)
+        else:
+            words.append(KIND_FLOORED if next(reliabilities) == 0 else KIND_DETECTED)
+    words += [KIND_PADDING] * (count - len(words))
+    return words
+
+
 def run_case(spec):
+    model.channel.Detector = RecordingDetector
+    try:
+        return record_case(spec)
+    finally:
+        model.channel.Detector = Detector
+
+
+def record_case(spec):
     signals = [make_track(track.seed, spec.lines, speed=track_speed(spec, track), amplitude=AMPLITUDE,
                           noise=spec.noise, steps=track.steps, gaps=track.gaps) for track in spec.tracks]
     for signal, track in zip(signals, spec.tracks):
@@ -1043,7 +1167,8 @@ def run_case(spec):
     check_ops(spec, signals)
     runs = []
     for number, (signal, track) in enumerate(zip(signals, spec.tracks)):
-        run = run_track(spec, number, signal, track, late=False)
+        run, raw = logged(run_track, spec, number, signal, track, late=False)
+        run.floored = floored_outputs(run.channel.soft, raw)
         if any(op.kind in ("write", "aimed") and op.track == number for op in spec.ops):
             late = run_track(spec, number, signal, track, late=True)
             if late.taps != run.taps or late.reads != run.reads or late.channel.soft != run.channel.soft \
@@ -1147,7 +1272,7 @@ def run_case(spec):
                 base = index
         live = run.instants[base + segment.valid:]
 
-        results = [retime(candidate, 2) for candidate in segments]
+        results = [logged_retime(candidate, 2) for candidate in segments]
         count = None
         for _ in range(8):
             # priors steer the timing loop, so the symbol count is settled with them applied
@@ -1162,10 +1287,11 @@ def run_case(spec):
                 result = results[0]
                 own = output_instants(signal.times, result.order, result.record, result.lost, segment.lines)
                 priors = make_priors(rng, signal.bits, own, count)
-            results = [retime(candidate, count, priors if pass_spec.priors else None) for candidate in segments]
+            results = [logged_retime(candidate, count, priors if pass_spec.priors else None)
+                       for candidate in segments]
         else:
             raise RuntimeError(f"{spec.name}: symbol count of pass {number} does not settle")
-        result = results[segments.index(segment)] if segment in segments else retime(
+        result = results[segments.index(segment)] if segment in segments else logged_retime(
             segment, count, priors if pass_spec.priors else None)
         if any(other.outputs != result.outputs for other in results):
             raise RuntimeError(f"{spec.name}: pass {number} gives different outputs for different freezes")
@@ -1188,7 +1314,8 @@ def run_case(spec):
         alternatives = [(candidate.words, candidate.last_word_samples, int(other.short), tail_markers(candidate))
                         for candidate, other in zip(segments, results)] if pass_spec.freeze_window else []
         outcomes.append(PassOutcome(pass_spec, segment, count, result.interpolants, result.short, priors,
-                                    result.outputs, end, result.erasures, aligned, mark, alternatives, clamped))
+                                    result.outputs, end, result.erasures, aligned, mark, alternatives, clamped,
+                                    pass_kinds(result, segment, count)))
     return signals, runs, outcomes
 
 
@@ -1249,10 +1376,11 @@ def write_case(spec, signals, runs, outcomes, root):
         words.append(word)
     write_lines(folder / "samples.hex", words, 9)
 
-    for track, channel in enumerate(channels):
+    for track, (channel, run) in enumerate(zip(channels, runs)):
         write_lines(folder / f"soft{track}.hex",
-                    [(output.line & 0xFFFFFF) << 8 | (ERASURE_FLAG if output.erasure else 0) | output.value
-                     for output in channel.soft], 8)
+                    [(output.line & 0xFFFFFF) << 8 | (ERASURE_FLAG if output.erasure else 0)
+                     | (FLOOR_FLAG if floored else 0) | output.value
+                     for output, floored in zip(channel.soft, run.floored)], 8)
 
     write_lines(folder / "control.hex", [track.control for track in spec.tracks], 4)
     state = []
@@ -1272,6 +1400,7 @@ def write_case(spec, signals, runs, outcomes, root):
         write_lines(folder / f"prior{number}.hex", [prior & 0x3F for prior in outcome.priors], 2)
         write_lines(folder / f"rt{number}.hex", outcome.outputs, 2)
         write_lines(folder / f"align{number}.hex", outcome.aligned, 1)
+        write_lines(folder / f"kind{number}.hex", outcome.kinds, 8)
         if outcome.alternatives:
             write_lines(folder / f"freeze{number}.hex",
                         [words | real << 12 | short << 16 | markers << 20
@@ -1311,7 +1440,8 @@ def describe(spec, signals, channels, outcomes):
                 "track's GAIN, INTEG, PHASE and SYMBOLS once the case has run out.")
     text.append("")
     text.append("soft*.hex holds every soft output of a track in order, one word a line: bits 31:8 the sample line "
-                "(24-bit two's complement), bit 7 set for an erasure, bits 5:0 the soft output. A detected "
+                "(24-bit two's complement), bit 7 set for an erasure, bit 6 set for a detected output whose "
+                "reliability was 0 before the floor that makes it leave with 1, bits 5:0 the soft output. A detected "
                 "output's line is that of the sample that was x0 when its interpolant was made. An erasure's line "
                 "is that of the sample that would have been x0 in the cycle of the lost carry, so every output "
                 "leaves at the same latency from its line. A track whose first sample is in line 0 starts with "
@@ -1331,7 +1461,10 @@ def describe(spec, signals, channels, outcomes):
                     "Each buffered dropout of L cycles holds min(L, 64) marker bytes, the stop before a request "
                     "included, and each marker after the segment's first sample is a step of the engine's "
                     "accumulator whose carry leaves as an erasure (00). prior*.hex and rt*.hex hold the N priors "
-                    "and outputs of each pass. align*.hex has a digit for each output: 1 when its symbol instant "
+                    "and outputs of each pass. kind*.hex has a word for each "
+                    "output: bits 1:0 0 for a detected output, 1 for one whose reliability was 0 before the floor, "
+                    "2 for an erasure and 3 for padding, and for an erasure bits 31:8 the line of the marker whose "
+                    "step lost its symbol. align*.hex has a digit for each output: 1 when its symbol instant "
                     "lies within half a symbol of that of the live output it stands for, "
                     "the (SEG_VALID + k)-th valid output since srst_n for the k-th, 0 when not, and 2 for padding. "
                     "An output's symbol instant is where its accumulator carried, between the ADC times of x2 and "

@@ -178,7 +178,9 @@ check-scan-coverage: check-scan
 	if [ $$status -eq 0 ]; then echo "check-scan-coverage PASS"; else echo "check-scan-coverage FAIL"; exit 1; fi
 
 # Spare cells of each level's saved stage: the plan's groups, every kind in each, fixed, and the
-# largest distance from a logic cell to a spare of each kind
+# largest distance from a logic cell to a spare of each kind. The spares that a metal-only change
+# has connected are reported by group and kind. They still count as spares for the limits, since
+# the limits hold the groups as placed, and the distance to the spares left is reported beside.
 CHECK_SPARE_GROUPS_track_channel = 15
 CHECK_SPARE_GROUPS_yachats_tr = 34
 CHECK_SPARE_DISTANCE_track_channel = 200
@@ -210,9 +212,8 @@ check-flat-timing:
 	    test -s $$file || { echo "$$file: missing, sign-off has not run on this layout"; status=1; }; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "check-flat-timing FAIL"; exit 1; fi; \
-	for level in track_channel yachats_tr; do \
-	    echo "$$level: $$(ls -l --time-style=+%F.%R $(SIGNOFF_OUT)/$${level}_r2/layout/final.v | awk '{print $$7, $$6}')"; \
-	done; \
+	$(foreach level,track_channel yachats_tr,\
+	    echo "$(level): $$(ls -l --time-style=+%F.%R $(call signoff_netlist,$(level)) | awk '{print $$7, $$6}')"; ) \
 	$(foreach mode,func shift,$(foreach role,$(VIEW_ROLES),\
 	    CORNERS=$(role) CORNER_ROLE=$(role) MODE=$(mode) SDC=constraints/yachats_tr/$(mode).sdc CLOCK_TREES=1 \
 	    $(call check_flat_signoff,$(role)) $(CHECK_PNR_RUN) scripts/flat_timing.tcl \

@@ -26,7 +26,8 @@ $(GATE_TOP_OUT)/%.log: check-force
 	echo "EXIT $$?" >> $@
 
 # A run passes when the bench passes, every gate of the list reported, edges passed and stopped,
-# and no edge error or register mismatch was found.
+# and no edge error or register mismatch was found. The last column counts the compares of soft-code
+# registers that differed from release 1.2 only as release 2.1 allows.
 gate_top_verdict = awk -v run=$(1) ' \
     /^BENCH PASS$$/ { pass = 1 } \
     /^BENCH FAIL/ { fail = 1 } \
@@ -35,10 +36,12 @@ gate_top_verdict = awk -v run=$(1) ' \
     /^LOCKSTEP / { lockstep = 1; for (field = 2; field < NF; field += 2) value[$$field] = $$(field + 1) } \
     END { cycles = value["sclk"] + value["dclk"] + value["rclk"] + value["tclk"]; \
         ok = pass && !fail && code == 0 && lockstep && seen == value["gates"] && seen > 0 && passed > 0 \
-            && stopped > 0 && errors == 0 && value["registers"] > 0 && cycles > 0 && value["mismatches"] == 0; \
-        printf "%-16s %-7s %-5s %5d %9d %9d %6d %5d+%-3d %6d/%d/%d/%d %10s\n", run, ok ? "pass" : "FAIL", \
+            && stopped > 0 && errors == 0 && value["registers"] > 0 && cycles > 0 && value["mismatches"] == 0 \
+            && value["soft"] > 0; \
+        printf "%-16s %-7s %-5s %5d %9d %9d %6d %5d+%-3d %6d/%d/%d/%d %10s %9s\n", run, ok ? "pass" : "FAIL", \
             pass && !fail ? "pass" : "FAIL", seen, passed, stopped, errors, value["registers"], value["outputs"], \
-            value["sclk"], value["dclk"], value["rclk"], value["tclk"], lockstep ? value["mismatches"] : "none"; \
+            value["sclk"], value["dclk"], value["rclk"], value["tclk"], lockstep ? value["mismatches"] : "none", \
+            lockstep ? value["narrowed"] + 0 : "none"; \
         if (code != 0) print "    the simulator exited with " code; \
         if (seen != value["gates"]) printf "    %d gates reported, %d in the list\n", seen, value["gates"]; \
         exit !ok }' $(2)
@@ -56,8 +59,8 @@ check-gate-top: $(GATE_TOP_LISTER)
 	if [ $$status -ne 0 ]; then echo "check-gate-top FAIL"; exit 1; fi; \
 	$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -j $(GATE_TOP_JOBS) CHECK_THREADS=1 \
 	    GATE_TOP_RTL=$(GATE_TOP_RTL) GATE_TOP_OUT=$(GATE_TOP_OUT) $(GATE_TOP_LOGS) || status=1; \
-	printf "%-16s %-7s %-5s %5s %9s %9s %6s %9s %22s %10s\n" run verdict bench gates passed stopped errors \
-	    registers "cycles s/d/r/t" mismatches; \
+	printf "%-16s %-7s %-5s %5s %9s %9s %6s %9s %22s %10s %9s\n" run verdict bench gates passed stopped errors \
+	    registers "cycles s/d/r/t" mismatches narrowed; \
 	for run in $(GATE_RUNS); do \
 	    log=$(GATE_TOP_OUT)/$$run.log; \
 	    $(call gate_top_verdict,$$run,$$log) || { grep -v '^GATE_EDGES' $$log | grep -m 3 -iE '^error|BENCH FAIL' | cut -c1-200; status=1; }; \
@@ -65,6 +68,9 @@ check-gate-top: $(GATE_TOP_LISTER)
 	never=$$(awk '/^GATE_EDGES / { seen[$$2] = 1; stopped[$$2] += $$6 } \
 	    END { for (gate in seen) if (stopped[gate] == 0) print gate }' $(GATE_TOP_LOGS) | sort); \
 	echo "gates that stopped no edge in any run: $${never:-none}" | tr '\n' ' '; echo; \
+	awk '/^NARROWED / { count[$$2] += $$3 } END { for (name in count) printf "%s %d\n", name, count[name] }' \
+	    $(GATE_TOP_LOGS) | sort | awk '{ list = list sep $$1 " " $$2; sep = ", " } \
+	    END { print "soft-code compares narrowed, all runs: " (list == "" ? "none" : list) }'; \
 	echo "wall time $$(( $$(date +%s) - start )) s for $(words $(GATE_RUNS)) runs, $(GATE_TOP_JOBS) at a time"; \
 	if [ $$status -eq 0 ]; then echo "check-gate-top PASS"; else echo "check-gate-top FAIL"; exit 1; fi
 
@@ -117,6 +123,21 @@ TOKEN = re.compile(r"""
 
 TYPES = {"logic", "wire", "reg", "bit", "int", "integer", "byte", "shortint", "longint", "var", "signed", "unsigned"}
 SKIP_BLOCKS = {"always_comb", "always_latch", "always", "initial", "final"}
+
+# Registers and outputs of the top that carry soft codes, with their number of 6-bit fields, each
+# {~decision, reliability[4:0]} from bit 0 up. Release 2.1 sends a detected output of reliability 0
+# with reliability 1, so these are compared with that one difference allowed (GATE_TOP_COMPARE_SOFT).
+# The partitions' own soft-output registers are left to check-gate.
+SOFT_CODES = {
+    "u_retiming.u_engine.pair_low_q": 1,
+    "u_retiming.u_engine.rt_word": 2,
+    "u_handoff.pair_data": 4,
+    "u_handoff.rt_held": 2,
+    "u_handoff.soft_data": 8,
+    "u_handoff.rt_data": 2,
+    "soft_data": 8,
+    "rt_data": 2,
+}
 
 
 class Failure(Exception):
@@ -662,7 +683,10 @@ def main(arguments):
     write_lines(os.path.join(out, "gates.txt"), current.gates)
     write_lines(os.path.join(out, "release_registers.txt"), release.registers)
     write_lines(os.path.join(out, "gate_top_compare.svh"),
-                ["`GATE_TOP_COMPARE(%s)" % name for name in current.registers + outputs])
+                ["`GATE_TOP_COMPARE_SOFT(%s, %d)" % (name, SOFT_CODES[name]) if name in SOFT_CODES
+                 else "`GATE_TOP_COMPARE(%s)" % name for name in current.registers + outputs])
+    write_lines(os.path.join(out, "gate_top_soft_widths.svh"),
+                ["`GATE_TOP_SOFT_WIDTH(%s, %d)" % (name, fields) for name, fields in SOFT_CODES.items()])
     connections = ["    .%s(`GATE_TOP_DUT.%s)" % (name, name) if direction == "input" else "    .%s()" % name
                    for direction, name in ports]
     write_lines(os.path.join(out, "gate_top_shadow.svh"),
@@ -672,6 +696,7 @@ def main(arguments):
         "localparam int Registers = %d;" % len(current.registers),
         "localparam int Outputs = %d;" % len(outputs),
         "localparam int Gates = %d;" % len(current.gates),
+        "localparam int SoftCodes = %d;" % len(SOFT_CODES),
         "localparam string Partitions[%d] = '{%s};" % (len(current.partitions),
                                                         ", ".join('"%s."' % name for name in current.partitions))])
 
@@ -679,6 +704,8 @@ def main(arguments):
     missing_current = [name for name in release.registers if name not in current.registers]
     missing_outputs = [name for direction, name in current.modules[top].ports
                        if direction == "output" and name not in outputs]
+    missing_soft = [name for name in SOFT_CODES
+                    if name not in current.registers + outputs or name not in release.registers + outputs]
     print("%d registers and %d outputs of the top's own modules, %d clock gates, %d partitions left out" %
           (len(current.registers), len(outputs), len(current.gates), len(current.partitions)))
     for name in missing_release:
@@ -687,7 +714,11 @@ def main(arguments):
         print("missing in the design: " + name)
     for name in missing_outputs:
         print("output missing in release 1.2: " + name)
-    return 1 if missing_release or missing_current or missing_outputs else 0
+    print("%d of them hold soft codes, by 6-bit fields: %s" % (len(SOFT_CODES) - len(missing_soft),
+                                                             ", ".join("%s %d" % item for item in SOFT_CODES.items())))
+    for name in missing_soft:
+        print("soft-code register not found in both designs: " + name)
+    return 1 if missing_release or missing_current or missing_outputs or missing_soft else 0
 
 
 if __name__ == "__main__":

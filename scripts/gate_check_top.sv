@@ -132,6 +132,23 @@ endmodule
   if (`GATE_TOP_DUT.name !== shadow.name) \
     mismatch(`"name`", $sformatf("%h", `GATE_TOP_DUT.name), $sformatf("%h", shadow.name));
 
+// Release 2.1 sends a detected output of reliability 0 as reliability 1, where release 1.2 sends 0.
+// A register of soft codes may therefore differ from release 1.2 in bit 0 of a 6-bit field whose
+// bits 4:1 are 0 in both, with 1 in the design and 0 in release 1.2, and in nothing else.
+`define GATE_TOP_COMPARE_SOFT(name, fields) \
+  if (`GATE_TOP_DUT.name !== shadow.name) begin \
+    if (soft_code_step(`GATE_TOP_DUT.name, shadow.name, fields)) \
+      narrowed[`"name`"]++; \
+    else \
+      mismatch(`"name`", $sformatf("%h", `GATE_TOP_DUT.name), $sformatf("%h", shadow.name)); \
+  end
+
+`define GATE_TOP_SOFT_WIDTH(name, fields) \
+  narrowed[`"name`"] = 0; \
+  if ($bits(`GATE_TOP_DUT.name) != 6 * fields || $bits(shadow.name) != 6 * fields || 6 * fields > SoftWidth) \
+    mismatch(`"name`", $sformatf("%0d bits", $bits(`GATE_TOP_DUT.name)), \
+             $sformatf("%0d bits, %0d soft-code fields listed", $bits(shadow.name), fields));
+
 module gate_top_lockstep;
   timeunit 1ns;
   timeprecision 1ps;
@@ -143,11 +160,34 @@ module gate_top_lockstep;
   longint rclk_cycles = 0;
   longint tclk_cycles = 0;
   longint mismatches = 0;
+  longint narrowed[string];
 
   function automatic void mismatch(string name, string design_value, string release_value);
     mismatches++;
     gate_top_pkg::report($sformatf("%s is %s, release 1.2 has %s", name, design_value, release_value));
   endfunction
+
+  // True when two unequal soft-code registers differ only as release 2.1 allows. Any unknown bit in
+  // a differing place is a mismatch.
+  localparam int SoftWidth = 48;
+
+  function automatic bit soft_code_step(logic [SoftWidth-1:0] design_code,
+                                         logic [SoftWidth-1:0] release_code, int fields);
+    logic [5:0] ours;
+    logic [5:0] theirs;
+    if ((design_code >> (6 * fields)) !== (release_code >> (6 * fields))) return 0;
+    for (int field = 0; field < fields; field++) begin
+      ours = design_code[6 * field +: 6];
+      theirs = release_code[6 * field +: 6];
+      if (ours[5:1] !== theirs[5:1]) return 0;
+      if (ours[0] !== theirs[0] && !(ours[4:1] === 4'd0 && ours[0] === 1'b1 && theirs[0] === 1'b0)) return 0;
+    end
+    return 1;
+  endfunction
+
+  initial begin
+    `include "gate_top_soft_widths.svh"
+  end
 
   // dclk rises with sclk, so a time step is compared once
   realtime compared_at = -1.0;
@@ -181,9 +221,18 @@ module gate_top_lockstep;
     end
   end
 
-  final $display("LOCKSTEP registers %0d outputs %0d gates %0d sclk %0d dclk %0d rclk %0d tclk %0d mismatches %0d",
-                 gate_top_pkg::Registers, gate_top_pkg::Outputs, gate_top_pkg::Gates, sclk_cycles, dclk_cycles,
-                 rclk_cycles, tclk_cycles, mismatches);
+  longint narrowed_total;
+
+  final begin
+    narrowed_total = 0;
+    foreach (narrowed[name]) begin
+      narrowed_total += narrowed[name];
+      $display("NARROWED %s %0d", name, narrowed[name]);
+    end
+    $display("LOCKSTEP registers %0d outputs %0d gates %0d sclk %0d dclk %0d rclk %0d tclk %0d mismatches %0d soft %0d narrowed %0d",
+             gate_top_pkg::Registers, gate_top_pkg::Outputs, gate_top_pkg::Gates, sclk_cycles, dclk_cycles,
+             rclk_cycles, tclk_cycles, mismatches, gate_top_pkg::SoftCodes, narrowed_total);
+  end
 endmodule
 
 bind yachats_tr_tb gate_top_lockstep u_gate_top ();

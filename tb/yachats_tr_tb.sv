@@ -77,6 +77,11 @@ module yachats_tr_tb;
   // a dropout of more cycles than this leaves no more markers in the buffer
   localparam int GapLimit = 64;
 
+  // kind*.hex: what each pass output is in the model
+  localparam int KindFloored = 1;
+  localparam int KindErasure = 2;
+  localparam int KindPadding = 3;
+
   function automatic logic [7:0] track_reg(int track, int offset);
     return 8'(8'h10 + 8 * track + offset);
   endfunction
@@ -383,6 +388,123 @@ module yachats_tr_tb;
     return soft_erasure(entry) ? "erasure" : "detected output";
   endfunction
 
+  // erasure code: the dropouts of each track from its sample valids, with the erasures that the model gives each
+  // and those counted at the ports
+  localparam int MaxGaps = 512;
+  bit code_check = 0;
+  int gap_count [4];
+  int gap_first [4 * MaxGaps];
+  int gap_last [4 * MaxGaps];
+  int gap_model [4 * MaxGaps];
+  int gap_seen [4 * MaxGaps];
+  int gap_runs [4 * MaxGaps];
+  int zero_run [4] = '{0, 0, 0, 0};
+  int zero_first [4];
+  int zero_last [4];
+  logic [35:0] kind_mem [MaxPasses * MaxCount];
+  int rt_gap_model [MaxPasses * MaxGaps];
+  int rt_gap_seen [MaxPasses * MaxGaps];
+  int rt_gap_runs [MaxPasses * MaxGaps];
+  int rt_padding_model [MaxPasses];
+  int rt_padding_seen [MaxPasses];
+  int rt_padding_runs [MaxPasses];
+  int rt_zero_run [MaxPasses];
+  int rt_zero_first [MaxPasses];
+  int floored_soft = 0;
+  int floored_soft_one = 0;
+  int floored_soft_beside = 0;
+  int floored_rt = 0;
+  int floored_rt_one = 0;
+  int floored_rt_beside = 0;
+
+  function automatic int find_gap(int track, int line);
+    for (int g = 0; g < gap_count[track]; g++)
+      if (line >= gap_first[track * MaxGaps + g] && line <= gap_last[track * MaxGaps + g]) return g;
+    return -1;
+  endfunction
+
+  function automatic int gap_length(int track, int g);
+    return gap_first[track * MaxGaps + g] < 0 ? 0 : gap_last[track * MaxGaps + g] - gap_first[track * MaxGaps + g] + 1;
+  endfunction
+
+  // The erasures after reset (lines -2 and -1) belong to the gap ahead of the first sample, and those of the stop
+  // at the end of a case to the last gap, which runs on past the case.
+  function automatic void add_gap(int track, int first, int last);
+    int g;
+    g = gap_count[track];
+    if (g >= MaxGaps) begin
+      fail($sformatf("track %0d has more than %0d dropouts", track, MaxGaps));
+      return;
+    end
+    gap_first[track * MaxGaps + g] = first;
+    gap_last[track * MaxGaps + g] = last;
+    gap_model[track * MaxGaps + g] = 0;
+    gap_seen[track * MaxGaps + g] = 0;
+    gap_runs[track * MaxGaps + g] = 0;
+    gap_count[track]++;
+  endfunction
+
+  function automatic void load_gaps();
+    int line;
+    int first;
+    int g;
+    logic [35:0] entry;
+    for (int t = 0; t < 4; t++) begin
+      gap_count[t] = 0;
+      if (sample_mem[0][32 + t]) add_gap(t, -3, -1);
+      line = 0;
+      while (line < sample_lines) begin
+        if (sample_mem[line][32 + t]) begin
+          line++;
+          continue;
+        end
+        first = line == 0 ? -3 : line;
+        while (line < sample_lines && !sample_mem[line][32 + t]) line++;
+        add_gap(t, first, line < sample_lines ? line - 1 : sample_lines + 2 * GapLimit);
+      end
+      for (int i = 0; i < soft_lines[t]; i++) begin
+        entry = soft_mem[t * MaxLines + i];
+        if (!soft_erasure(entry)) continue;
+        g = find_gap(t, soft_line(entry));
+        if (g < 0) fail($sformatf("soft%0d.hex: erasure %0d (line %0d) lies in no dropout", t, i, soft_line(entry)));
+        else gap_model[t * MaxGaps + g]++;
+      end
+    end
+  endfunction
+
+  function automatic void load_kinds();
+    int t;
+    int g;
+    logic [35:0] word;
+    foreach (kind_mem[i]) kind_mem[i] = 36'h8_0000_0000;
+    for (int p = 0; p < pass_count; p++) begin
+      $readmemh(case_file($sformatf("kind%0d.hex", p)), kind_mem, p * MaxCount);
+      t = pass_track[p];
+      rt_padding_model[p] = 0;
+      rt_padding_seen[p] = 0;
+      rt_padding_runs[p] = 0;
+      rt_zero_run[p] = 0;
+      for (int i = 0; i < MaxGaps; i++) begin
+        rt_gap_model[p * MaxGaps + i] = 0;
+        rt_gap_seen[p * MaxGaps + i] = 0;
+        rt_gap_runs[p * MaxGaps + i] = 0;
+      end
+      for (int k = 0; k < pass_n[p]; k++) begin
+        word = kind_mem[p * MaxCount + k];
+        if (word[35]) begin
+          fail($sformatf("kind%0d.hex holds %0d words, N is %0d", p, k, pass_n[p]));
+          break;
+        end
+        if (int'(word[1:0]) == KindPadding) rt_padding_model[p]++;
+        if (int'(word[1:0]) != KindErasure) continue;
+        g = find_gap(t, int'(signed'(word[31:8])));
+        if (g < 0) fail($sformatf("kind%0d.hex: erasure %0d (line %0d) lies in no dropout", p, k,
+                                  int'(signed'(word[31:8]))));
+        else rt_gap_model[p * MaxGaps + g]++;
+      end
+    end
+  endfunction
+
   task automatic load_case(string name);
     int count;
     case_name = name;
@@ -498,6 +620,10 @@ module yachats_tr_tb;
       pass_compared[p] = 0;
       first_ready_pending[p] = 0;
       first_ready_taken[p] = -1;
+    end
+    if (code_check) begin
+      load_gaps();
+      load_kinds();
     end
     passes_void = 0;
     races_won = 0;
@@ -710,6 +836,48 @@ module yachats_tr_tb;
     return lost_first >= 0 && due >= lost_first && (lost_last < 0 || due <= lost_last);
   endfunction
 
+  // A run of 000000 codes in a track's stream ends at its next other code. Counted from the ports alone, it must
+  // lie within one dropout and hold all of that dropout's erasures.
+  function automatic void close_zero_run(int track);
+    int g;
+    if (zero_run[track] == 0) return;
+    g = find_gap(track, zero_first[track]);
+    if (g < 0 || find_gap(track, zero_last[track]) != g) begin
+      fail($sformatf("track %0d: %0d codes 000000 at the soft port for lines %0d to %0d do not lie within one dropout",
+                     track, zero_run[track], zero_first[track], zero_last[track]));
+    end else begin
+      gap_seen[track * MaxGaps + g] += zero_run[track];
+      gap_runs[track * MaxGaps + g]++;
+    end
+    zero_run[track] = 0;
+  endfunction
+
+  function automatic void code_soft(int track, int position, logic [5:0] data, logic [35:0] entry);
+    int line;
+    bit beside;
+    line = int'(cycle - session_base) - (position == 0 ? LatencyFirst : LatencySecond);
+    if (data == 0) begin
+      if (!soft_erasure(entry))
+        soft_fail(track, $sformatf("detected output %0d (line %0d) reads 000000, the code of an erasure",
+                                   soft_next[track], soft_line(entry)));
+      if (zero_run[track] == 0) zero_first[track] = line;
+      zero_last[track] = line;
+      zero_run[track]++;
+    end else begin
+      close_zero_run(track);
+    end
+    if (soft_erasure(entry) || !entry[6]) return;
+    floored_soft++;
+    if (data[4:0] != 5'd1)
+      soft_fail(track, $sformatf("detected output %0d (line %0d) of reliability 0 reads %h", soft_next[track],
+                                 soft_line(entry), data));
+    if (!data[5]) floored_soft_one++;
+    beside = soft_next[track] > 0 && soft_erasure(soft_mem[track * MaxLines + soft_next[track] - 1]);
+    if (soft_next[track] + 1 < soft_lines[track] && soft_erasure(soft_mem[track * MaxLines + soft_next[track] + 1]))
+      beside = 1;
+    if (beside) floored_soft_beside++;
+  endfunction
+
   // Each output is matched with the model's next one, whose line fixes the dclk edge and the pair
   // position at which it must leave. An erasure must leave exactly where its detected symbol would have.
   function automatic void take_soft(int track, int position, logic [5:0] data);
@@ -760,6 +928,7 @@ module yachats_tr_tb;
     if (data != entry[5:0])
       soft_fail(track, $sformatf("%s %0d (line %0d) is %h, model %h", soft_kind(entry), soft_next[track],
                                  soft_line(entry), data, entry[5:0]));
+    if (code_check) code_soft(track, position, data, entry);
     if (soft_erasure(entry)) begin
       erasures_seen[track]++;
     end else begin
@@ -812,6 +981,55 @@ module yachats_tr_tb;
     return -1;
   endfunction
 
+  // A run of 000000 codes in a pass's outputs must hold all the erasures that the model gives the pass for each
+  // dropout it meets, and all of the pass's padding, and nothing else.
+  function automatic void close_rt_run(int c, int stop);
+    int g;
+    int last_gap;
+    int kind;
+    bit padded;
+    if (rt_zero_run[c] == 0) return;
+    last_gap = -1;
+    padded = 0;
+    for (int k = rt_zero_first[c]; k < stop; k++) begin
+      kind = int'(kind_mem[c * MaxCount + k][1:0]);
+      if (kind == KindPadding) begin
+        rt_padding_seen[c]++;
+        padded = 1;
+      end else if (kind == KindErasure) begin
+        g = find_gap(pass_track[c], int'(signed'(kind_mem[c * MaxCount + k][31:8])));
+        if (g < 0) continue;
+        rt_gap_seen[c * MaxGaps + g]++;
+        if (g != last_gap) rt_gap_runs[c * MaxGaps + g]++;
+        last_gap = g;
+      end
+    end
+    if (padded) rt_padding_runs[c]++;
+    rt_zero_run[c] = 0;
+  endfunction
+
+  function automatic void code_rt(int c, int k, logic [5:0] data);
+    int kind;
+    kind = int'(kind_mem[c * MaxCount + k][1:0]);
+    if (data == 0) begin
+      if (kind != KindErasure && kind != KindPadding)
+        rt_fail($sformatf("pass %0d (track %0d) output %0d reads 000000, a detected output in the model", c,
+                          pass_track[c], k));
+      if (rt_zero_run[c] == 0) rt_zero_first[c] = k;
+      rt_zero_run[c]++;
+    end else begin
+      close_rt_run(c, k);
+    end
+    if (kind != KindFloored) return;
+    floored_rt++;
+    if (data[4:0] != 5'd1)
+      rt_fail($sformatf("pass %0d output %0d of reliability 0 reads %h", c, k, data));
+    if (!data[5]) floored_rt_one++;
+    if ((k > 0 && int'(kind_mem[c * MaxCount + k - 1][1:0]) >= KindErasure) ||
+        (k + 1 < pass_n[c] && int'(kind_mem[c * MaxCount + k + 1][1:0]) >= KindErasure))
+      floored_rt_beside++;
+  endfunction
+
   function automatic void check_rt();
     int c;
     int k;
@@ -845,6 +1063,7 @@ module yachats_tr_tb;
         rt_fail($sformatf("pass %0d (track %0d) output %0d is %h, model %h", c, pass_track[c], k, got[half],
                           expected));
       end
+      if (code_check) code_rt(c, k, got[half]);
       if (align_mem[c * MaxCount + k] < 2) begin
         pass_compared[c]++;
         compared_total[align_session]++;
@@ -859,6 +1078,7 @@ module yachats_tr_tb;
     last_out[c] = cycle;
     if (rt_received[c] >= pass_n[c]) begin
       done[c] = 1;
+      if (code_check && pass_checked[c]) close_rt_run(c, pass_n[c]);
       if (pass_flags[c][0]) short_pending = 1;
       // the pause must have held the outputs back, or no erasure met the empty FIFO
       if (pass_pause[c] && rt_gap[c] < PauseCycles / 2)
@@ -1257,6 +1477,13 @@ module yachats_tr_tb;
     drst_n = 0;
     rrst_n = 0;
     junk_samples = 1;
+
+    // clear counts of an earlier session
+    srst_edges = 0;
+    drst_edges = 0;
+    rrst_edges = 0;
+    lost_counted = 0;
+    foreach (received_count[t]) received_count[t] = 0;
     wait_cycles(12);
     checks_on = 1;
     wait_cycles(8);
@@ -2769,17 +2996,104 @@ module yachats_tr_tb;
     note($sformatf("passes of the third session: %0d of %0d outputs aligned", aligned_total[2], compared_total[2]));
   endtask
 
+  // Dropouts of 1, 2, 64 and 65 cycles and passes over them, at a noise where detected outputs of reliability 0
+  // come often. Each dropout's erasures are counted as runs of 000000 codes at the soft port and in each pass's
+  // outputs, and compared with the model's. A detected output must never read 000000, and those of reliability 0
+  // must read x00001 on both outputs. The session closes the run erasures, after a power-on of its own, and
+  // runs alone as erasure_code.
+  task automatic run_erasure_code();
+    int lengths [4];
+    int counted;
+    int g;
+    int length;
+    int erasures;
+    int seen;
+    string name;
+    start_passes();
+    wait_passes();
+    finish_session();
+    drive_on = 0;
+
+    for (int i = 0; i < 4; i++) lengths[i] = 0;
+    for (int t = 0; t < 4; t++) begin
+      close_zero_run(t);
+      counted = 0;
+      erasures = 0;
+      seen = 0;
+      for (g = 0; g < gap_count[t]; g++) begin
+        length = gap_length(t, g);
+        erasures += gap_model[t * MaxGaps + g];
+        seen += gap_seen[t * MaxGaps + g];
+        if (gap_seen[t * MaxGaps + g] != gap_model[t * MaxGaps + g] || gap_runs[t * MaxGaps + g] > 1)
+          fail($sformatf("track %0d: the dropout of %0d cycles from line %0d gave %0d erasures at the soft port in %0d runs of 000000, the model %0d",
+                         t, length, gap_first[t * MaxGaps + g], gap_seen[t * MaxGaps + g], gap_runs[t * MaxGaps + g],
+                         gap_model[t * MaxGaps + g]));
+        if (gap_model[t * MaxGaps + g] == 0) continue;
+        counted++;
+        case (length)
+          1: lengths[0]++;
+          2: lengths[1]++;
+          64: lengths[2]++;
+          65: lengths[3]++;
+          default: ;
+        endcase
+      end
+      note($sformatf("track %0d: %0d dropouts with erasures counted at the soft port, %0d erasures, the model %0d", t,
+                     counted, seen, erasures));
+    end
+    note($sformatf("dropouts counted at the soft port by length: 1 cycle %0d, 2 cycles %0d, 64 cycles %0d, 65 cycles %0d",
+                   lengths[0], lengths[1], lengths[2], lengths[3]));
+    foreach (lengths[i]) if (lengths[i] == 0) fail("a dropout length of 1, 2, 64 or 65 cycles was not counted");
+
+    for (int p = 0; p < pass_count; p++) begin
+      counted = 0;
+      erasures = 0;
+      for (g = 0; g < gap_count[pass_track[p]]; g++) begin
+        if (rt_gap_model[p * MaxGaps + g] == 0 && rt_gap_seen[p * MaxGaps + g] == 0) continue;
+        if (rt_gap_seen[p * MaxGaps + g] != rt_gap_model[p * MaxGaps + g] || rt_gap_runs[p * MaxGaps + g] != 1)
+          fail($sformatf("pass %0d: the dropout of %0d cycles from line %0d gave %0d erasures in %0d runs of 000000, the model %0d",
+                         p, gap_length(pass_track[p], g), gap_first[pass_track[p] * MaxGaps + g],
+                         rt_gap_seen[p * MaxGaps + g], rt_gap_runs[p * MaxGaps + g], rt_gap_model[p * MaxGaps + g]));
+        counted++;
+        erasures += rt_gap_seen[p * MaxGaps + g];
+      end
+      if (rt_padding_seen[p] != rt_padding_model[p] || rt_padding_runs[p] > 1)
+        fail($sformatf("pass %0d: %0d padding outputs read 000000 in %0d runs, the model has %0d", p,
+                       rt_padding_seen[p], rt_padding_runs[p], rt_padding_model[p]));
+      name = pass_priors[p] ? "with priors" : "without priors";
+      note($sformatf("pass %0d (track %0d, %s): %0d dropouts counted, %0d erasures and %0d padding outputs", p,
+                     pass_track[p], name, counted, erasures, rt_padding_seen[p]));
+      if (counted == 0) fail($sformatf("pass %0d met no dropout", p));
+    end
+    erasures = 0;
+    for (int p = 0; p < pass_count; p++) erasures += rt_padding_model[p];
+    if (erasures == 0) fail("no pass ended on padding");
+
+    note($sformatf("detected outputs of reliability 0 at the soft port: %0d, %0d of them bit 1, %0d beside an erasure",
+                   floored_soft, floored_soft_one, floored_soft_beside));
+    note($sformatf("detected outputs of reliability 0 on rt_data: %0d, %0d of them bit 1, %0d beside an erasure or padding",
+                   floored_rt, floored_rt_one, floored_rt_beside));
+    $display("FIGURE floored_soft_outputs %0d", floored_soft);
+    $display("FIGURE floored_rt_outputs %0d", floored_rt);
+    if (floored_soft_one == 0) fail("no detected bit 1 of reliability 0 reached the soft port");
+    if (floored_rt_one == 0) fail("no detected bit 1 of reliability 0 reached rt_data");
+    if (floored_soft_beside == 0) fail("no detected output of reliability 0 came beside an erasure at the soft port");
+    if (floored_rt_beside == 0) fail("no detected output of reliability 0 came beside an erasure on rt_data");
+  endtask
+
   // run selection and watchdog
   initial begin
     string first_case;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if (!$value$plusargs("cases=%s", case_root)) case_root = "tests/cases";
+    code_check = test == "erasure_code";
     note({"run ", test});
     case (test)
       "workload", "reset_sclk", "reset_ring": first_case = "workload";
       "speed_fast", "speed_slow", "segments": first_case = test;
       "reset_dclk", "retime", "early_end": first_case = "retime";
       "retime_dropouts": first_case = "retime_dropouts";
+      "erasure_code": first_case = "erasure_code";
       default: first_case = "";
     endcase
     power_on(first_case);
@@ -2796,8 +3110,16 @@ module yachats_tr_tb;
         run_registers();
         run_scan_capture();
       end
-      "erasures": run_erasures();
+      "erasures": begin
+        run_erasures();
+
+        // erasure code session
+        code_check = 1;
+        power_on("erasure_code");
+        run_erasure_code();
+      end
       "retime_dropouts": run_retime_dropouts();
+      "erasure_code": run_erasure_code();
       default: fail({"unknown test ", test});
     endcase
     if (drive_on && !soft_ignore) finish_session();

@@ -1,5 +1,6 @@
 """Checks of the reference model and the channel generator."""
 
+import collections
 import filecmp
 import hashlib
 import pathlib
@@ -405,6 +406,9 @@ def test_two_erasures_after_reset():
 RELEASE_1_0_DIGEST = "1dc3ac002a3cf1f2001f397fe85c3f9a15de5fdab99b4950d1ef74c0eeaab4ba"
 
 
+Output = collections.namedtuple("Output", "line value")
+
+
 def release_digest(detected, taps, channel):
     path = channel.datapath
     text = repr(([(output.line, output.value) for output in detected],
@@ -422,7 +426,15 @@ def test_detected_outputs_as_in_release_1_0():
     detected = [output for output in channel.soft if not output.erasure]
     assert len(detected) == interpolants
     assert [output.line for output in detected] == [entry[0] for entry in channel.datapath.interpolants]
-    assert release_digest(detected, taps, channel) == RELEASE_1_0_DIGEST
+
+    # Below the saturated 31 the live detector gives even reliabilities only, so a reliability of 1 is a
+    # floored 0, and with the floor undone the outputs are release 1.0's.
+    reliabilities = {output.value & 0x1F for output in detected}
+    assert 0 not in reliabilities and 1 in reliabilities
+    assert all(reliability in (1, 31) or reliability % 2 == 0 for reliability in reliabilities)
+    unfloored = [Output(output.line, output.value & 0x20 if output.value & 0x1F == 1 else output.value)
+                 for output in detected]
+    assert release_digest(unfloored, taps, channel) == RELEASE_1_0_DIGEST
 
 
 # re-timing across dropouts
