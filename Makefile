@@ -13,8 +13,7 @@ include scripts/checks.mk
 -include scripts/hold.mk
 -include scripts/power.mk
 -include releases/releases.mk
--include eco/eco21.mk
--include flow/eco21/flow.mk
+-include tests/handoff_reset.mk
 
 .PHONY: help
 help:
@@ -24,9 +23,9 @@ help:
 	@echo "make mutants        signoff coverage and mutants at both levels"
 	@echo "make flow-ci        partition through global placement, its checks and equivalence"
 	@echo "make early          signoff --early at both levels"
-	@echo "make ci             flow-ci, early, the model's tests, bench and mutants, and the bench of release 2.1"
-	@echo "make signoff        release 2.1: release 2.0 rebuilt and checked, the ECO of both levels, a whole sign-off of each and the own checks"
-	@echo "make signoff-2.0    release 2.0: both levels from RTL to GDS, a whole sign-off of each and the own checks"
+	@echo "make ci             flow-ci, early, the model's tests, bench, mutants and the handoff reset bench"
+	@echo "make signoff        both levels from RTL to GDS, a whole sign-off of each, the own checks and the handoff reset bench"
+	@echo "make handoff-reset  the handoff reset bench on the RTL; handoff-reset-against-2.1 on release 2.1's, where it must fail"
 	@echo "make signoff-1.2    releases 1.0, 1.1 and 1.2 rebuilt as released, their DEFs checked against the run records"
 	@echo "make faults         deliberate faults of the erasure and re-timing logic, each caught by a bench run"
 	@echo "make checks         the project's own checks on the latest saved stage of each level"
@@ -38,14 +37,6 @@ help:
 	@echo "make correlation    the flow's slack against sign-off's, 20 worst paths a mode and corner"
 	@echo "make flow-parts     cells of the top's parts, each synthesized alone"
 	@echo "make flow-place-LEVEL, flow-views-track_channel, flow-check-LEVEL   physical stages"
-	@echo "make eco21-sources  release 2.1's patches applied to a copy in build/eco21/src, with its cases"
-	@echo "make eco21-bench     signoff lock, design and bench of release 2.1 at both levels; eco21-mutants likewise"
-	@echo "make eco21-against-2.0   release 2.1's bench run erasures on release 2.0's RTL, which must fail"
-	@echo "make eco21-LEVEL     release 2.1's ECO of a level on release 2.0's routed database; eco21-views, the partition's views"
-	@echo "make eco21-equivalence-LEVEL   the ECO'd netlist against the patched RTL"
-	@echo "make eco21-report, eco21-paths, eco21-pictures   the ECO's changes, slack through its nets, its pictures"
-	@echo "make eco21-checks    the own checks on release 2.1's layouts; eco21-check-NAME for one"
-	@echo "make eco21-fault, eco21-compare-lef, eco21-hold-report, handoff-2.1   the ECO's fault, LEF, hold report, views"
 
 # reference model and cases
 .PHONY: cases test-model
@@ -80,37 +71,18 @@ early: $(track_channel_DEF)/3_3_place_gp.def $(yachats_tr_WORK)/synth/netlist.v
 $(track_channel_DEF)/3_3_place_gp.def: $(track_channel_RESULTS)/3_3_place_gp.odb
 
 .PHONY: ci
-ci: flow-ci early test-model bench mutants eco21-bench
+ci: flow-ci early test-model bench mutants handoff-reset
 
-# release 2.0: every level from RTL to GDS, a whole sign-off of each (the partition first), then
-# the own checks
+# every level from RTL to GDS, a whole sign-off of each (the partition first), then the own checks
+# and the handoff reset bench
 SIGNOFF_INPUTS = $(track_channel_RESULTS)/6_final.gds $(track_channel_VIEWS) $(yachats_tr_RESULTS)/6_final.gds
 
-.PHONY: signoff-2.0
-signoff-2.0: $(SIGNOFF_INPUTS)
+.PHONY: signoff
+signoff: $(SIGNOFF_INPUTS)
 	status=0; \
 	for config in $(SIGNOFF_LEVELS); do \
 	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
-
-# release 2.1: release 2.0's levels from RTL to GDS, their final DEFs checked against run 031's, the
-# metal-only ECO of each, a whole sign-off of each ECO'd level (the partition first), then the own
-# checks on release 2.1's layouts and the ECO's deliberate fault
-ECO21_SIGNOFF_INPUTS = $(track_channel_ECO21_RESULTS)/6_final.gds $(ECO21_VIEWS) $(yachats_tr_ECO21_RESULTS)/6_final.gds \
-    $(track_channel_WORK)/synth_eco21/netlist.v $(yachats_tr_WORK)/synth_eco21/netlist.v
-
-.PHONY: signoff check-release-2.0
-check-release-2.0: $(track_channel_RESULTS)/6_final.odb $(yachats_tr_RESULTS)/6_final.odb
-	sha256sum -c releases/2.0.def.sha256
-	@echo "check-release-2.0 PASS: release 2.0's final DEFs equal run 031's"
-
-signoff: check-release-2.0 $(ECO21_SIGNOFF_INPUTS)
-	status=0; \
-	for config in $(ECO21_LEVELS); do \
-	    $(SIGNOFF) run -j $(SIGNOFF_CORES) signoff/$$config.toml --out $(SIGNOFF_OUT)/$$config || status=1; \
-	done; \
-	$(MAKE) --no-print-directory eco21-checks || status=1; \
-	$(MAKE) --no-print-directory eco21-compare-lef eco21-fault || status=1; \
+	$(MAKE) --no-print-directory handoff-reset || status=1; \
 	exit $$status

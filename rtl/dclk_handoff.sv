@@ -188,8 +188,15 @@ module dclk_handoff (
     assign words_wanted = prior_wanted > {12'd0, in_flight};
     assign ready_next = prior_enable & sclk_running & fifo_room & words_wanted;
 
-    always_ff @(posedge dclk or negedge drst_n) begin
-        if (!drst_n) begin
+    // prior_ready falls at once when either reset is asserted, so that no word is taken by a FIFO
+    // in reset. The sclk reset is released on an sclk edge, which a dclk edge can share, and that
+    // release is timed as synchronous.
+    logic ready_rst_n;
+
+    assign ready_rst_n = drst_n & srst_n;
+
+    always_ff @(posedge dclk or negedge ready_rst_n) begin
+        if (!ready_rst_n) begin
             prior_ready <= 1'b0;
         end else begin
             prior_ready <= ready_next;

@@ -74,7 +74,8 @@ module prior_fifo (
         end
     end
 
-    // Space and empty are kept as registers of their own, since empty stalls the whole engine.
+    // Space and empty are kept as registers of their own, since empty stalls the whole engine. Space
+    // reaches the dclk register prior_ready, so it is reset synchronously.
     logic [4:0] space_next;
 
     always_comb begin
@@ -86,15 +87,22 @@ module prior_fifo (
         end
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge clk) begin
         if (!rst_n) begin
             space <= 5'(ENTRIES);
-            empty <= 1'b1;
         end else if (flush) begin
             space <= 5'(ENTRIES);
-            empty <= 1'b1;
         end else begin
             space <= space_next;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            empty <= 1'b1;
+        end else if (flush) begin
+            empty <= 1'b1;
+        end else begin
             empty <= space_next == 5'(ENTRIES);
         end
     end

@@ -127,13 +127,14 @@ module retiming_engine #(
 
     // control clock gate
     // Outside a pass the stall counters and rt_word_valid can only return to zero, since a stall
-    // needs prior_phase_q, which is set only during a pass.
+    // needs prior_phase_q, which is set only during a pass. The gate is open during reset, so that
+    // the registers reset synchronously below take their reset.
     logic [15:0] stall_count_q;
     logic        over_limit_q;
     logic        control_active;
     logic        control_clk;
 
-    assign control_active = accept || start || running || acknowledge || rt_word_valid || stall_count_q != 16'd0 || over_limit_q;
+    assign control_active = !rst_n || accept || start || running || acknowledge || rt_word_valid || stall_count_q != 16'd0 || over_limit_q;
 
     clock_gate u_control_gate (
         .clk(clk),
@@ -367,7 +368,8 @@ module retiming_engine #(
 
     // output packer
     // soft_data is zero when no output is valid, which gives the erasures and the padding outputs
-    // their value.
+    // their value. rt_word and rt_word_valid reach the dclk output registers, so they are reset
+    // synchronously, on a clock edge, like every register that launches into dclk.
     logic       pair_full_q;
     logic [5:0] pair_low_q;
 
@@ -375,19 +377,26 @@ module retiming_engine #(
         if (!rst_n) begin
             pair_full_q <= 1'b0;
             pair_low_q <= '0;
-            rt_word <= '0;
-            rt_word_valid <= 1'b0;
         end else begin
-            rt_word_valid <= emit && !early && pair_full_q;
             if (early) begin
                 pair_full_q <= 1'b0;
             end else if (emit) begin
                 pair_full_q <= !pair_full_q;
-                if (pair_full_q) begin
-                    rt_word <= {soft_data, pair_low_q};
-                end else begin
+                if (!pair_full_q) begin
                     pair_low_q <= soft_data;
                 end
+            end
+        end
+    end
+
+    always_ff @(posedge control_clk) begin
+        if (!rst_n) begin
+            rt_word <= '0;
+            rt_word_valid <= 1'b0;
+        end else begin
+            rt_word_valid <= emit && !early && pair_full_q;
+            if (!early && emit && pair_full_q) begin
+                rt_word <= {soft_data, pair_low_q};
             end
         end
     end
@@ -437,7 +446,9 @@ module retiming_engine #(
         end
     end
 
-    always_ff @(posedge control_clk or negedge rst_n) begin
+    // prior_enable and prior_wanted reach the dclk register prior_ready, so they are reset
+    // synchronously.
+    always_ff @(posedge control_clk) begin
         if (!rst_n) begin
             prior_enable <= 1'b0;
             prior_wanted <= '0;

@@ -1,4 +1,4 @@
-# track_channel, release 2.0: the partition, laid out anew and signed off on its own before the top
+# track_channel, release 2.2: the partition, laid out from RTL and signed off on its own before the top
 include = "signoff/track_channel_r2.limits.toml"
 design = "designs/track_channel.json"
 

@@ -1,4 +1,4 @@
-# yachats_tr, release 2.0: the top, with the four partitions as hardened blocks
+# yachats_tr, release 2.2: the top, laid out from RTL with the four partitions as hardened blocks
 include = "signoff/yachats_tr_r2.limits.toml"
 design = "design.json"
 
@@ -210,3 +210,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# srst_n asserted alone between clock edges in a pass with priors, judged at the dclk ports
+[[extra_bench]]
+top = "handoff_reset_tb"
+files = ["tb/handoff_reset_tb.sv"]
+plusargs = ["+test=handoff_reset"]
