@@ -26,8 +26,9 @@ $(GATE_TOP_OUT)/%.log: check-force
 	echo "EXIT $$?" >> $@
 
 # A run passes when the bench passes, every gate of the list reported, edges passed and stopped,
-# and no edge error or register mismatch was found. The last column counts the compares of soft-code
-# registers that differed from release 1.2 only as release 2.1 allows.
+# and no edge error or register mismatch was found. The last columns count the compares of soft-code
+# registers that differed from release 1.2 only as release 2.1 allows, and of registers that differed
+# only as the handoff's reset repair allows.
 gate_top_verdict = awk -v run=$(1) ' \
     /^BENCH PASS$$/ { pass = 1 } \
     /^BENCH FAIL/ { fail = 1 } \
@@ -37,11 +38,11 @@ gate_top_verdict = awk -v run=$(1) ' \
     END { cycles = value["sclk"] + value["dclk"] + value["rclk"] + value["tclk"]; \
         ok = pass && !fail && code == 0 && lockstep && seen == value["gates"] && seen > 0 && passed > 0 \
             && stopped > 0 && errors == 0 && value["registers"] > 0 && cycles > 0 && value["mismatches"] == 0 \
-            && value["soft"] > 0; \
-        printf "%-16s %-7s %-5s %5d %9d %9d %6d %5d+%-3d %6d/%d/%d/%d %10s %9s\n", run, ok ? "pass" : "FAIL", \
+            && value["soft"] > 0 && value["reset"] > 0; \
+        printf "%-16s %-7s %-5s %5d %9d %9d %6d %5d+%-3d %6d/%d/%d/%d %10s %9s %6s\n", run, ok ? "pass" : "FAIL", \
             pass && !fail ? "pass" : "FAIL", seen, passed, stopped, errors, value["registers"], value["outputs"], \
             value["sclk"], value["dclk"], value["rclk"], value["tclk"], lockstep ? value["mismatches"] : "none", \
-            lockstep ? value["narrowed"] + 0 : "none"; \
+            lockstep ? value["narrowed"] + 0 : "none", lockstep ? value["reset_narrowed"] + 0 : "none"; \
         if (code != 0) print "    the simulator exited with " code; \
         if (seen != value["gates"]) printf "    %d gates reported, %d in the list\n", seen, value["gates"]; \
         exit !ok }' $(2)
@@ -59,8 +60,8 @@ check-gate-top: $(GATE_TOP_LISTER)
 	if [ $$status -ne 0 ]; then echo "check-gate-top FAIL"; exit 1; fi; \
 	$(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) -j $(GATE_TOP_JOBS) CHECK_THREADS=1 \
 	    GATE_TOP_RTL=$(GATE_TOP_RTL) GATE_TOP_OUT=$(GATE_TOP_OUT) $(GATE_TOP_LOGS) || status=1; \
-	printf "%-16s %-7s %-5s %5s %9s %9s %6s %9s %22s %10s %9s\n" run verdict bench gates passed stopped errors \
-	    registers "cycles s/d/r/t" mismatches narrowed; \
+	printf "%-16s %-7s %-5s %5s %9s %9s %6s %9s %22s %10s %9s %6s\n" run verdict bench gates passed stopped errors \
+	    registers "cycles s/d/r/t" mismatches narrowed reset; \
 	for run in $(GATE_RUNS); do \
 	    log=$(GATE_TOP_OUT)/$$run.log; \
 	    $(call gate_top_verdict,$$run,$$log) || { grep -v '^GATE_EDGES' $$log | grep -m 3 -iE '^error|BENCH FAIL' | cut -c1-200; status=1; }; \
@@ -71,6 +72,9 @@ check-gate-top: $(GATE_TOP_LISTER)
 	awk '/^NARROWED / { count[$$2] += $$3 } END { for (name in count) printf "%s %d\n", name, count[name] }' \
 	    $(GATE_TOP_LOGS) | sort | awk '{ list = list sep $$1 " " $$2; sep = ", " } \
 	    END { print "soft-code compares narrowed, all runs: " (list == "" ? "none" : list) }'; \
+	awk '/^RESET_NARROWED / { count[$$2] += $$3 } END { for (name in count) printf "%s %d\n", name, count[name] }' \
+	    $(GATE_TOP_LOGS) | sort | awk '{ list = list sep $$1 " " $$2; sep = ", " } \
+	    END { print "compares narrowed by the reset repair, all runs: " (list == "" ? "none" : list) }'; \
 	echo "wall time $$(( $$(date +%s) - start )) s for $(words $(GATE_RUNS)) runs, $(GATE_TOP_JOBS) at a time"; \
 	if [ $$status -eq 0 ]; then echo "check-gate-top PASS"; else echo "check-gate-top FAIL"; exit 1; fi
 
@@ -137,6 +141,20 @@ SOFT_CODES = {
     "u_handoff.rt_data": 2,
     "soft_data": 8,
     "rt_data": 2,
+}
+
+# Registers and outputs that the handoff's reset repair makes differ from release 1.2 at an sclk
+# reset, with the rule that bounds each (GATE_TOP_COMPARE_RESET)
+RESET_RULES = {
+    "u_retiming.u_engine.rt_word": "sync",
+    "u_retiming.u_engine.rt_word_valid": "sync",
+    "u_retiming.u_engine.prior_enable": "sync",
+    "u_retiming.u_engine.prior_wanted": "sync",
+    "u_retiming.u_prior_fifo.space": "sync",
+    "u_handoff.prior_ready": "ready",
+    "prior_ready": "ready",
+    "u_handoff.prior_held_valid": "ready",
+    "u_handoff.prior_held": "held",
 }
 
 
@@ -683,8 +701,12 @@ def main(arguments):
     write_lines(os.path.join(out, "gates.txt"), current.gates)
     write_lines(os.path.join(out, "release_registers.txt"), release.registers)
     write_lines(os.path.join(out, "gate_top_compare.svh"),
-                ["`GATE_TOP_COMPARE_SOFT(%s, %d)" % (name, SOFT_CODES[name]) if name in SOFT_CODES
+                ["`GATE_TOP_COMPARE_RESET(%s, \"%s\", %d)" % (name, RESET_RULES[name], SOFT_CODES.get(name, 0))
+                 if name in RESET_RULES
+                 else "`GATE_TOP_COMPARE_SOFT(%s, %d)" % (name, SOFT_CODES[name]) if name in SOFT_CODES
                  else "`GATE_TOP_COMPARE(%s)" % name for name in current.registers + outputs])
+    write_lines(os.path.join(out, "gate_top_reset_rules.svh"),
+                ["`GATE_TOP_RESET_RULE(%s, \"%s\")" % item for item in RESET_RULES.items()])
     write_lines(os.path.join(out, "gate_top_soft_widths.svh"),
                 ["`GATE_TOP_SOFT_WIDTH(%s, %d)" % (name, fields) for name, fields in SOFT_CODES.items()])
     connections = ["    .%s(`GATE_TOP_DUT.%s)" % (name, name) if direction == "input" else "    .%s()" % name
@@ -697,6 +719,7 @@ def main(arguments):
         "localparam int Outputs = %d;" % len(outputs),
         "localparam int Gates = %d;" % len(current.gates),
         "localparam int SoftCodes = %d;" % len(SOFT_CODES),
+        "localparam int ResetRules = %d;" % len(RESET_RULES),
         "localparam string Partitions[%d] = '{%s};" % (len(current.partitions),
                                                         ", ".join('"%s."' % name for name in current.partitions))])
 
@@ -718,7 +741,13 @@ def main(arguments):
                                                              ", ".join("%s %d" % item for item in SOFT_CODES.items())))
     for name in missing_soft:
         print("soft-code register not found in both designs: " + name)
-    return 1 if missing_release or missing_current or missing_outputs or missing_soft else 0
+    missing_reset = [name for name in RESET_RULES
+                     if name not in current.registers + outputs or name not in release.registers + outputs]
+    print("%d of them are reached by the handoff's reset repair: %s" % (
+        len(RESET_RULES) - len(missing_reset), ", ".join("%s %s" % item for item in RESET_RULES.items())))
+    for name in missing_reset:
+        print("register of the reset repair not found in both designs: " + name)
+    return 1 if missing_release or missing_current or missing_outputs or missing_soft or missing_reset else 0
 
 
 if __name__ == "__main__":

@@ -143,6 +143,28 @@ endmodule
       mismatch(`"name`", $sformatf("%h", `GATE_TOP_DUT.name), $sformatf("%h", shadow.name)); \
   end
 
+// Registers that launch from sclk into dclk take the sclk reset on an edge, where release 1.2
+// clears them at once, and prior_ready falls with the sclk reset, so the word that release 1.2
+// still takes at the next dclk edge is not taken. A register that the repair reaches may therefore
+// differ from release 1.2 by its rule, and in nothing else:
+//   sync   while the synchronized sclk reset is asserted, up to the first sclk edge after it
+//   ready  while that reset is asserted, with 0 in the design
+//   held   from the assertion until the design takes a prior word after the release
+// A soft-code register that the repair reaches is otherwise compared as above.
+`define GATE_TOP_COMPARE_RESET(name, rule, fields) \
+  if (`GATE_TOP_DUT.name !== shadow.name) begin \
+    if (reset_step(`"name`", rule, `GATE_TOP_DUT.name === '0)) \
+      reset_narrowed[`"name`"]++; \
+    else if (fields > 0 && soft_code_step(`GATE_TOP_DUT.name, shadow.name, fields)) \
+      narrowed[`"name`"]++; \
+    else \
+      mismatch(`"name`", $sformatf("%h", `GATE_TOP_DUT.name), $sformatf("%h", shadow.name)); \
+  end
+
+`define GATE_TOP_RESET_RULE(name, rule) \
+  reset_narrowed[`"name`"] = 0; \
+  if (rule == "held") held_names.push_back(`"name`");
+
 `define GATE_TOP_SOFT_WIDTH(name, fields) \
   narrowed[`"name`"] = 0; \
   if ($bits(`GATE_TOP_DUT.name) != 6 * fields || $bits(shadow.name) != 6 * fields || 6 * fields > SoftWidth) \
@@ -161,6 +183,7 @@ module gate_top_lockstep;
   longint tclk_cycles = 0;
   longint mismatches = 0;
   longint narrowed[string];
+  longint reset_narrowed[string];
 
   function automatic void mismatch(string name, string design_value, string release_value);
     mismatches++;
@@ -187,7 +210,29 @@ module gate_top_lockstep;
 
   initial begin
     `include "gate_top_soft_widths.svh"
+    `include "gate_top_reset_rules.svh"
   end
+
+  // the design's synchronized sclk reset: asserted with no sclk edge since, and registers held apart
+  bit reset_edge_pending = 0;
+  string held_names[$];
+  bit held_apart[string];
+
+  always @(negedge `GATE_TOP_DUT.srst_sync_n) begin
+    reset_edge_pending = 1;
+    foreach (held_names[index]) held_apart[held_names[index]] = 1;
+  end
+
+  function automatic bit reset_step(string name, string rule, bit design_zero);
+    bit reset_low;
+    reset_low = `GATE_TOP_DUT.srst_sync_n === 1'b0;
+    case (rule)
+      "sync": return reset_low && reset_edge_pending;
+      "ready": return reset_low && design_zero;
+      "held": return held_apart.exists(name);
+      default: return 0;
+    endcase
+  endfunction
 
   // dclk rises with sclk, so a time step is compared once
   realtime compared_at = -1.0;
@@ -195,6 +240,7 @@ module gate_top_lockstep;
   function automatic void compare();
     if ($realtime == compared_at) return;
     compared_at = $realtime;
+    if (`GATE_TOP_DUT.u_handoff.prior_held_valid === 1'b1 && `GATE_TOP_DUT.srst_sync_n === 1'b1) held_apart.delete();
     `include "gate_top_compare.svh"
   endfunction
 
@@ -202,6 +248,7 @@ module gate_top_lockstep;
     sclk_cycles++;
     gate_top_pkg::sclk_cycle = sclk_cycles;
     compare();
+    reset_edge_pending = 0;
   end
 
   always @(posedge `GATE_TOP_DUT.dclk) begin
@@ -222,16 +269,23 @@ module gate_top_lockstep;
   end
 
   longint narrowed_total;
+  longint reset_total;
 
   final begin
     narrowed_total = 0;
+    reset_total = 0;
     foreach (narrowed[name]) begin
       narrowed_total += narrowed[name];
       $display("NARROWED %s %0d", name, narrowed[name]);
     end
-    $display("LOCKSTEP registers %0d outputs %0d gates %0d sclk %0d dclk %0d rclk %0d tclk %0d mismatches %0d soft %0d narrowed %0d",
+    foreach (reset_narrowed[name]) begin
+      reset_total += reset_narrowed[name];
+      $display("RESET_NARROWED %s %0d", name, reset_narrowed[name]);
+    end
+    $display("LOCKSTEP registers %0d outputs %0d gates %0d sclk %0d dclk %0d rclk %0d tclk %0d mismatches %0d soft %0d narrowed %0d reset %0d reset_narrowed %0d",
              gate_top_pkg::Registers, gate_top_pkg::Outputs, gate_top_pkg::Gates, sclk_cycles, dclk_cycles,
-             rclk_cycles, tclk_cycles, mismatches, gate_top_pkg::SoftCodes, narrowed_total);
+             rclk_cycles, tclk_cycles, mismatches, gate_top_pkg::SoftCodes, narrowed_total,
+             gate_top_pkg::ResetRules, reset_total);
   end
 endmodule
 
