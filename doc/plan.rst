@@ -725,7 +725,14 @@ written into the FIFO on the sclk edge that coincides with the next dclk edge.
 
 Registers that launch from one of sclk and dclk into the other are reset synchronously from their own domain's
 synchronized reset, and each side ignores the other while the other's synchronized reset is active. An asynchronous
-reset would otherwise change them in mid-cycle on a path that is timed as synchronous.
+reset would otherwise change them in mid-cycle on a path that is timed as synchronous, and the dclk registers at the
+decoder's pins could then take a word made of old and cleared bits. The rule covers every register that reaches a
+register of the other domain through logic, not only those that feed it directly: on the sclk side the pair registers,
+the held re-timing word, the engine's ``rt_word``, ``rt_word_valid``, ``prior_enable`` and ``prior_wanted`` and the
+FIFO's ``space``, and on the dclk side the prior input register and the toggle. A gated register takes a synchronous
+reset only on an edge that its gate passes, so the engine's control gate is open while the sclk reset is asserted.
+``prior_ready`` is cleared at once by either domain's synchronized reset, so that no word is taken by a FIFO that is
+in reset. The sclk reset is released on an sclk edge, which a dclk edge can share, and that release is timed.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -1562,6 +1569,27 @@ cell is needed.
 of its pins. Its Liberty views change in the wire loads of the changed nets only. The top's ECO is made with the views
 of the ECO'd partition.
 
+Release 2.2
+-----------
+
+Release 2.2 mends the handoff's reset. Up to release 2.1, ``srst_n`` asserted alone during a pass with priors left
+``prior_ready`` high up to the next dclk edge, so the decoder's word was taken into a FIFO in reset, and the engine's
+``rt_word``, ``rt_word_valid``, ``prior_enable`` and ``prior_wanted`` and the FIFO's ``space`` were cleared at once by
+the sclk reset while they fed ``rt_valid``, ``rt_data`` and ``prior_ready`` through logic. An assertion inside the
+setup and hold window of a dclk edge, about 0.2 ns of the 14.284 ns period, could leave those pins metastable, or
+``rt_valid`` high with a word of old and cleared bits. Neither zero-delay simulation nor timing analysis shows this,
+and sign-off's crossing check does not judge reset crossings.
+
+Those five registers now reset synchronously, as Handoff to dclk requires, and ``prior_ready`` is cleared by either
+reset. A synchronously reset register keeps its value up to the first sclk edge after the assertion, so a word that
+the engine completes in that cycle still reaches ``rt_data`` at the next dclk edge, and ``soft_valid`` and ``rt_valid``
+are 0 from the second dclk edge after the assertion, as before. The engine's control gate is held open during the
+reset, which costs its clock power only while ``srst_n`` is asserted.
+
+The tree now holds release 2.1's changes as source, and release 2.2 lays both levels out again from RTL, in release
+2.0's outline, footprint and floorplan, with the same flow. Release 2.1's patches, its ECO stage and its sign-off
+configurations stay in the tree outside the build, and run at release 2.1's commit.
+
 Verification
 ------------
 
@@ -1615,11 +1643,24 @@ detected output of ``000000``, checks every output of reliability 0 against ``x0
 floored_soft_outputs`` and ``FIGURE floored_rt_outputs``; it fails if it reaches no such output on either, or none
 next to an erasure. The run fails on release 2.0's RTL (``make eco21-against-2.0``). ``make check-gate-top`` compares
 release 2.1's top with release 1.2's except bit 0 of a soft code whose bits 4:1 are 0, which is the change itself.
+Release 2.2 takes these patches into the tree.
+
+For release 2.2 a bench of its own, ``tb/handoff_reset_tb.sv``, sits beside the locked one. It runs one pass with
+priors at full rate thirteen times from the same ``srst_n`` release, once without a reset as the reference and twelve
+times with ``srst_n`` asserted at six points of a dclk period (1 ps, half a cycle and 1 ps before the middle sclk edge,
+and 1 ps, half a cycle and 1 ps before the next dclk edge), around two dclk edges on either side of a gap in
+``rt_valid``, so that the word at the edge was completed on either phase. ``prior_ready`` must read 0 3 ps after the
+assertion and at every later dclk edge, every word at the dclk pins up to the next dclk edge must equal the
+reference's, the word at that edge must be the same for the three points of the first half, and every valid must be
+0 from the second dclk edge on. ``make handoff-reset`` runs it on the RTL and on release 2.1's handoff, restored in a
+copy by ``tests/handoff_reset/release-2.1.patch``, where it must fail. The top's sign-off configuration lists it as an
+extra bench for coverage and mutants. ``make check-gate-top`` also allows each register that the repair reaches to
+differ from release 1.2 by its own rule at an sclk reset.
 
 Sign-off is the ``signoff`` command at both levels, with configurations ``signoff/track_channel.toml`` and
 ``signoff/yachats_tr.toml`` for release 1.0 and ``signoff/track_channel_eco.toml`` and ``signoff/yachats_tr_eco.toml``
 for release 1.1, ``signoff/yachats_tr_eco12.toml`` for release 1.2's top, whose partition is release 1.1's,
-``signoff/track_channel_r2.toml`` and ``signoff/yachats_tr_r2.toml`` for release 2.0, and
+``signoff/track_channel_r2.toml`` and ``signoff/yachats_tr_r2.toml`` for releases 2.0 and 2.2, and
 ``signoff/track_channel_eco21.toml`` and ``signoff/yachats_tr_eco21.toml`` for release 2.1, on the patched copy. The
 ECO configurations have the same limits, the ECO's own targets, and a ``[frozen]`` table that compares each ECO'd
 layout with the release it started from. The project's own scripts cover a scan shift simulation through every chain, a short
