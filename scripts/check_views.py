@@ -13,7 +13,7 @@ FIGURES = [
     ("clock_to_output_max", "clock to output, latest"),
     ("clock_to_output_min", "clock to output, earliest"),
 ]
-COUNTS = ["timed_inputs", "timed_outputs"]
+COUNTS = ["timed_inputs", "timed_outputs", "excepted_outputs"]
 
 # Pins by edge as the floorplan places them: bus patterns, then the edge. West and east pins are
 # on Metal3, north and south pins on Metal2, and the supply pins on TopMetal2 at the top and on

@@ -64,31 +64,45 @@ if {$side eq "liberty"} {
 }
 set_propagated_clock [all_clocks]
 
-# Endpoints of one report in -format end: {endpoint slack} each
+# Endpoints of one report in -format end: {endpoint kind slack group} each
 proc endpoints {text} {
     set found {}
+    set group ""
     foreach line [split $text \n] {
         set line [string trim $line]
+        if {[regexp {^(max_delay/setup|min_delay/hold|recovery|removal)\M.* group (.*)$} $line -> check group]} {
+            continue
+        }
         if {$line eq "" || [regexp {^-+$} $line] || [regexp {^(Required|Endpoint)\M} $line]
-            || [regexp {^\[(WARNING|INFO) } $line]
-            || [regexp {^(max_delay/setup|min_delay/hold|recovery|removal)\M.* group } $line] || $line eq "No paths found."} {
+            || [regexp {^\[(WARNING|INFO) } $line] || $line eq "No paths found."} {
             continue
         }
         if {![regexp {^(\S+) \(([^)]*)\)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> pin kind required actual slack]} {
             error "unparsed report line: $line"
         }
-        lappend found [list $pin $kind $slack]
+        lappend found [list $pin $kind $slack $group]
     }
     return $found
 }
 
+# A path to an output under set_max_delay -ignore_clock_latency (group "path delay"), from a clock
+# asynchronous to the output's, is left out of the output's slack on both sides: the Liberty's
+# clock-to-output arc carries the block's clock latency, which the timer cannot take out there.
+# Its arrival is still compared as clock to output.
+set excepted_outputs {}
+
 proc worst_slack {side args} {
+    global excepted_outputs
     set path_delay [dict get {setup max hold min} $side]
     set text [with_output_to_variable report [list report_checks {*}$args -path_delay $path_delay -format end -digits 4]]
     set worst ""
     foreach entry [endpoints $report] {
-        lassign $entry pin kind slack
+        lassign $entry pin kind slack group
         if {$kind eq "output" && [lindex $args 0] eq "-from"} continue
+        if {$kind eq "output" && $group eq "path delay"} {
+            if {$pin ni $excepted_outputs} { lappend excepted_outputs $pin }
+            continue
+        }
         if {$worst eq "" || $slack < $worst} {
             set worst $slack
         }
@@ -159,6 +173,7 @@ close $detail
 set output [open $::env(OUTPUT) w]
 puts $output "timed_inputs $timed_inputs"
 puts $output "timed_outputs $timed_outputs"
+puts $output "excepted_outputs [llength $excepted_outputs]"
 foreach name {in2reg_setup in2reg_hold reg2out_setup reg2out_hold clock_to_output_max clock_to_output_min} {
     if {![dict exists $figures $name]} {
         close $output
@@ -168,4 +183,5 @@ foreach name {in2reg_setup in2reg_hold reg2out_setup reg2out_hold clock_to_outpu
     puts $output [format "%s %.4f" $name [dict get $figures $name]]
 }
 close $output
-puts "$level $side: $timed_inputs inputs and $timed_outputs outputs timed"
+puts "$level $side: $timed_inputs inputs and $timed_outputs outputs timed, slack of [llength $excepted_outputs]\
+    left out under set_max_delay -ignore_clock_latency: [join [lsort $excepted_outputs] {, }]"
