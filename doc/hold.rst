@@ -9,6 +9,286 @@ later, and the gate is part of the partition's tree. A path whose launch and cap
 sees the whole latency difference between them as hold slack, so most hold cells sit where paths cross trees or meet
 the SRAMs, whose address and write-data pins need about a nanosecond of hold at the slow corner.
 
+Release 2.2
+-----------
+
+Release 2.2 lays both levels out again from RTL (run 035), so its figures replace those of the releases below for
+its layouts. The repair's new paths from the sclk reset synchronizer hold by +0.47 ns or more at the fast corner.
+Hold binds at the fast corner: +0.127 ns in the partition, on ``rst_n`` into the detector (removal), and +0.135 ns
+at the top, on the handoff's prior word into a scan lockup latch, in both modes. The tables below are those that
+``make hold-report`` wrote into ``build/hold/hold_tables.rst`` from run 035's layouts and sign-off runs, as generated.
+
+.. list-table:: Hold and delay cells by cause (run 035, track_channel 6_final, yachats_tr 6_final)
+   :header-rows: 1
+
+   * - Cause
+     - Partition cells
+     - um2
+     - Share
+     - Top cells
+     - um2
+     - Share
+   * - SRAM address, write data and controls
+     - 0
+     - 0
+     - 0.00%
+     - 302
+     - 3,859
+     - 0.45%
+   * - sclk to dclk handoff, both ways
+     - 0
+     - 0
+     - 0.00%
+     - 185
+     - 1,940
+     - 0.23%
+   * - crossings between trees timed in shift
+     - 0
+     - 0
+     - 0.00%
+     - 28
+     - 218
+     - 0.03%
+   * - sample and scan inputs
+     - 66
+     - 929
+     - 0.37%
+     - 0
+     - 0
+     - 0.00%
+   * - the rest: partition outputs into top registers
+     - 87
+     - 668
+     - 0.27%
+     - 0
+     - 0
+     - 0.00%
+   * - the rest: other ports
+     - 25
+     - 337
+     - 0.13%
+     - 210
+     - 1,680
+     - 0.20%
+   * - the rest: paths inside one tree
+     - 0
+     - 0
+     - 0.00%
+     - 1384
+     - 10,059
+     - 1.17%
+   * - all hold and delay cells
+     - 178
+     - 1,934
+     - 0.77%
+     - 2109
+     - 17,756
+     - 2.06%
+   * - budget, 8% of standard-cell area
+     - 
+     - 20,043
+     - 8%
+     - 
+     - 68,789
+     - 8%
+
+.. list-table:: Worst hold slack in ns (run 035)
+   :header-rows: 1
+
+   * - Level
+     - From
+     - func slow
+     - func typical
+     - func fast
+     - shift slow
+     - shift typical
+     - shift fast
+   * - Partition
+     - sign-off
+     - +0.322
+     - +0.205
+     - +0.127
+     - +0.322
+     - +0.205
+     - +0.138
+   * - Top, partitions by their timing views (estimate)
+     - sign-off
+     - +0.380
+     - +0.227
+     - +0.135
+     - +0.372
+     - +0.225
+     - +0.135
+   * - Flat, both levels' netlists
+     - flat check
+     - +0.380
+     - +0.227
+     - +0.135
+     - +0.372
+     - +0.226
+     - +0.135
+
+.. list-table:: Clock arrival in ns, shortest / mean / longest, flat (run 035)
+   :header-rows: 1
+
+   * - Sinks
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - sclk, top registers
+     - 2.130 / 2.329 / 2.457
+     - 1.368 / 1.475 / 1.569
+     - 0.934 / 0.989 / 1.064
+     - 5.1
+   * - sclk, SRAM clock pins
+     - 1.788 / 1.875 / 1.985
+     - 1.118 / 1.171 / 1.237
+     - 0.754 / 0.791 / 0.836
+     - 5.1
+   * - sclk, u_track0 clk pin
+     - 1.044 / 1.044 / 1.044
+     - 0.669 / 0.669 / 0.669
+     - 0.460 / 0.460 / 0.460
+     - 
+   * - sclk, u_track0 registers
+     - 2.308 / 2.364 / 2.408
+     - 1.450 / 1.505 / 1.534
+     - 0.968 / 1.022 / 1.042
+     - 5.1
+   * - sclk, u_track1 clk pin
+     - 1.045 / 1.045 / 1.045
+     - 0.670 / 0.670 / 0.670
+     - 0.460 / 0.460 / 0.460
+     - 
+   * - sclk, u_track1 registers
+     - 2.309 / 2.366 / 2.409
+     - 1.451 / 1.506 / 1.535
+     - 0.968 / 1.023 / 1.043
+     - 5.1
+   * - sclk, u_track2 clk pin
+     - 1.054 / 1.054 / 1.054
+     - 0.675 / 0.675 / 0.675
+     - 0.463 / 0.463 / 0.463
+     - 
+   * - sclk, u_track2 registers
+     - 2.319 / 2.375 / 2.419
+     - 1.457 / 1.511 / 1.540
+     - 0.971 / 1.026 / 1.046
+     - 5.1
+   * - sclk, u_track3 clk pin
+     - 1.056 / 1.056 / 1.056
+     - 0.677 / 0.677 / 0.677
+     - 0.465 / 0.465 / 0.465
+     - 
+   * - sclk, u_track3 registers
+     - 2.322 / 2.378 / 2.422
+     - 1.459 / 1.514 / 1.543
+     - 0.973 / 1.028 / 1.047
+     - 5.1
+   * - dclk registers
+     - 2.323 / 2.334 / 2.354
+     - 1.487 / 1.494 / 1.503
+     - 1.027 / 1.031 / 1.034
+     - 5.1
+   * - rclk registers
+     - 3.000 / 3.002 / 3.004
+     - 1.942 / 1.944 / 1.947
+     - 1.354 / 1.356 / 1.359
+     - 5.1
+   * - tclk, every register (shift)
+     - 1.890 / 2.451 / 2.559
+     - 1.180 / 1.553 / 1.631
+     - 0.799 / 1.051 / 1.108
+     - 5.1
+
+.. list-table:: Skew and alignment in ns, flat (run 035)
+   :header-rows: 1
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+     - Limit
+   * - u_track0 skew
+     - 0.100
+     - 0.084
+     - 0.074
+     - 0.5
+   * - u_track1 skew
+     - 0.100
+     - 0.084
+     - 0.075
+     - 0.5
+   * - u_track2 skew
+     - 0.100
+     - 0.083
+     - 0.075
+     - 0.5
+   * - u_track3 skew
+     - 0.100
+     - 0.084
+     - 0.074
+     - 0.5
+   * - partition's own tree, clk pin to registers (mean)
+     - 1.320 to 1.322
+     - 0.836 to 0.837
+     - 0.562 to 0.563
+     - 
+   * - partition registers less top registers (means)
+     - +0.035 to +0.049
+     - +0.030 to +0.039
+     - +0.033 to +0.039
+     - 
+   * - SRAM clock pins less top registers (means)
+     - -0.454
+     - -0.304
+     - -0.198
+     - 
+   * - sclk skew, every sink
+     - 0.669
+     - 0.451
+     - 0.310
+     - 0.8
+   * - dclk less sclk, sclk to dclk endpoints
+     - -0.045 to +0.220
+     - +0.009 to +0.133
+     - +0.030 to +0.100
+     - 0.3
+   * - sclk less dclk, dclk to sclk endpoints
+     - -0.184 to +0.011
+     - -0.111 to -0.008
+     - -0.087 to -0.034
+     - 0.3
+
+.. list-table:: Latency at the ports in simulation (run 035 netlists)
+   :header-rows: 1
+
+   * - Figure
+     - RTL
+     - Routed netlist
+   * - smp_data to soft_data, first of a pair (sclk cycles)
+     - 34
+     - 34
+   * - smp_data to soft_data, second of a pair
+     - 33
+     - 33
+   * - partition smp_data to soft_data
+     - 32
+     - 32
+   * - timing loop, through the error detectors
+     - 17
+     - 17
+   * - timing loop, earliest answer through revised decisions
+     - 9
+     - 9
+   * - partition timing loop, through the error detectors
+     - 17
+     - 17
+   * - re-timing pass, workload case
+     - 6176
+     - 6176
+
 Release 2.1
 -----------
 

@@ -295,6 +295,31 @@ Liberty views the setup arc from ``rst_n`` grows by 0.467 ns at the slow corner,
 clock latency is unchanged (slow 1.209 to 1.328 ns). The top's Liberty values at the slow and typical corners move
 by 0.3 ps at most, and at the fast corner some tables of both levels have other index points.
 
+Release 2.2
+-----------
+
+Release 2.2 replaces release 2.1 in place. Both levels are laid out again from RTL in release 2.0's outline and
+floorplan, with release 1.2's ports, pin shapes, pin order and die outline, which the top's sign-off checks against
+the footprint DEF as before. Every mask changes. Soft codes, latency, valid bits and registers are release 2.1's.
+
+Only an ``srst_n`` asserted alone, during a pass with priors, behaves differently. ``prior_ready`` now falls with the
+assertion, so the decoder's word at the next dclk edge is not taken. The registers that feed ``rt_valid``,
+``rt_data`` and ``prior_ready`` take the reset on an sclk edge, so those pins no longer change inside the sampling
+window of a dclk edge when the reset is asserted there. The word registered at the first dclk edge after the assertion
+is either the one that was due, complete, or none, and from the second edge on ``soft_valid`` and ``rt_valid`` are 0, as the ports and
+registers document gives in its Resets table. A decoder that samples these pins without a synchronizer relies on this.
+
+Timing and power at the top are those of run 035: setup +0.043 ns at the slow corner, hold +0.135 ns at the fast
+corner, 69.33 mW at the workload at the typical corner (release 2.1: +0.070 ns, +0.116 ns, 69.29 mW). The supply
+grid and its pins are as before. The partition has 195 spare cells and the top 442, all unused.
+
+Hand-off views. The names and formats are unchanged, and ``make handoff check-views`` writes and checks them (8 of 8
+view checks pass, run 035). The new stitch ends scan chain 15 on a ring output register on rclk. In the functional
+mode ``scan_out[15]`` is then held by the rclk-to-sclk maximum delay, which ignores clock latency, and the top's
+Liberty arc for it carries the top's rclk latency, so a timer reading the view finds about 3 ns less slack on that
+output than the netlist gives (1.31 against 4.38 ns at the slow corner). ``scan_out`` carries no functional data in
+that mode.
+
 What the chip must guarantee
 ----------------------------
 

@@ -389,3 +389,16 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 0
      - 251,044 / 868,203
+   * - 035-release-2.2
+     - ccc77e1
+     - both
+     - release 2.2: the handoff's reset mended (five registers into dclk reset on an edge, ``prior_ready`` cleared by
+       either reset), release 2.1's patches in the tree, both levels laid out again from RTL; SIGNOFF PASS at both
+       levels; power 13.77 and 69.33 mW; own checks, faults and views passed; the handoff reset bench fails on
+       release 2.1's handoff
+     - +0.043
+     - 0
+     - +0.135 (fast)
+     - 0
+     - 0
+     - 250,599 / 862,823

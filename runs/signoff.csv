@@ -46,21 +46,23 @@ track_channel_eco21,setup_slack_ns,0.572234
 track_channel_eco21,synth_cells,14710
 track_channel_eco21,timed_endpoints,8791
 track_channel_eco21,wire_length_um,567368
+track_channel_r2,bench_floored_rt_outputs,50
+track_channel_r2,bench_floored_soft_outputs,121
 track_channel_r2,bench_latency_cycles,34
 track_channel_r2,bench_rt_pass_cycles,6176
 track_channel_r2,bench_soft_per_kcycle,990
-track_channel_r2,cell_area_um2,251044
+track_channel_r2,cell_area_um2,250599
 track_channel_r2,core_area_um2,388476
 track_channel_r2,die_area_um2,399692
 track_channel_r2,excepted_endpoints,0
 track_channel_r2,exceptions,3
-track_channel_r2,hold_slack_ns,0.120121
+track_channel_r2,hold_slack_ns,0.127291
 track_channel_r2,period_ns,7.142
-track_channel_r2,power_mw,13.8014
-track_channel_r2,setup_slack_ns,0.572234
-track_channel_r2,synth_cells,14672
+track_channel_r2,power_mw,13.7659
+track_channel_r2,setup_slack_ns,0.542338
+track_channel_r2,synth_cells,14710
 track_channel_r2,timed_endpoints,8791
-track_channel_r2,wire_length_um,566769
+track_channel_r2,wire_length_um,580026
 yachats_tr,bench_latency_cycles,34
 yachats_tr,bench_rt_pass_cycles,6176
 yachats_tr,bench_soft_per_kcycle,990
@@ -129,20 +131,22 @@ yachats_tr_eco21,setup_slack_ns,0.0703
 yachats_tr_eco21,synth_cells,33221
 yachats_tr_eco21,timed_endpoints,39429
 yachats_tr_eco21,wire_length_um,3.58738e+06
+yachats_tr_r2,bench_floored_rt_outputs,50
+yachats_tr_r2,bench_floored_soft_outputs,121
 yachats_tr_r2,bench_latency_cycles,34
 yachats_tr_r2,bench_rt_aligned_pct,93.1
 yachats_tr_r2,bench_rt_pass_cycles,6176
 yachats_tr_r2,bench_soft_per_kcycle,990
-yachats_tr_r2,cell_area_um2,868203
+yachats_tr_r2,cell_area_um2,862823
 yachats_tr_r2,core_area_um2,4.91909e+06
 yachats_tr_r2,die_area_um2,5.14088e+06
-yachats_tr_r2,excepted_endpoints,108
+yachats_tr_r2,excepted_endpoints,112
 yachats_tr_r2,exceptions,14
-yachats_tr_r2,hold_slack_ns,0.116294
+yachats_tr_r2,hold_slack_ns,0.134936
 yachats_tr_r2,max_delays_ns,71.426
 yachats_tr_r2,period_ns,7.142
-yachats_tr_r2,power_mw,69.2873
-yachats_tr_r2,setup_slack_ns,0.0703
-yachats_tr_r2,synth_cells,33204
-yachats_tr_r2,timed_endpoints,39429
-yachats_tr_r2,wire_length_um,3.58521e+06
+yachats_tr_r2,power_mw,69.3318
+yachats_tr_r2,setup_slack_ns,0.042983
+yachats_tr_r2,synth_cells,33380
+yachats_tr_r2,timed_endpoints,39398
+yachats_tr_r2,wire_length_um,3.60971e+06
