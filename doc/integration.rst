@@ -287,8 +287,8 @@ TopMetal1, TopVia2 and TopMetal2 are unchanged, as sign-off's frozen check shows
 (runs 033 and 034). The partition uses 5 spare cells of its group 3 and the top 7 of its east group 11; 190 and 435
 spare cells are left (``make check-spares``).
 
-Hand-off views. The names and formats are release 2.0's; ``make handoff-2.1`` writes them into
-``build/handoff_eco21`` and checks them (8 of 8 view checks pass, run 034). Both LEFs have release 2.0's pins and
+Hand-off views. The names and formats are release 2.0's; ``make handoff-2.1``, at release 2.1's commit, writes them
+into ``build/handoff_eco21`` and checks them (8 of 8 view checks pass, run 034). Both LEFs have release 2.0's pins and
 obstructions (``flow/eco21/compare_lef.py``); the partition's lists its supply pins first. In the partition's
 Liberty views the setup arc from ``rst_n`` grows by 0.467 ns at the slow corner, since ``rst_n`` now also reaches bit
 0 of the soft-output register through the spare ``a21o`` and ``mux2``; it stays inside ``rst_n``'s budget, and the

@@ -390,12 +390,24 @@ corner unless stated. Setup and hold are worst slacks in ns, TNS in ns, area in 
      - 0
      - 251,044 / 868,203
    * - 035-release-2.2
-     - ccc77e1
+     - 4c9c556
      - both
      - release 2.2: the handoff's reset mended (five registers into dclk reset on an edge, ``prior_ready`` cleared by
        either reset), release 2.1's patches in the tree, both levels laid out again from RTL; SIGNOFF PASS at both
        levels; power 13.77 and 69.33 mW; own checks, faults and views passed; the handoff reset bench fails on
        release 2.1's handoff
+     - +0.043
+     - 0
+     - +0.135 (fast)
+     - 0
+     - 0
+     - 250,599 / 862,823
+   * - 036-release-2.2
+     - 8f2e1d0
+     - both
+     - release 2.2 from a clean clone: DEFs equal to run 035's, SIGNOFF PASS at both levels with the lock and records
+       compared, own checks and the handoff reset bench passed; releases 1.0 to 1.2 rebuilt equal to runs 015, 016,
+       017 and 027; views checked
      - +0.043
      - 0
      - +0.135 (fast)

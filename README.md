@@ -28,6 +28,13 @@ it, `tb/handoff_reset_tb.sv`, which `make handoff-reset` runs on the RTL and on 
 fail. Sign-off: `signoff/track_channel_r2.toml` and `signoff/yachats_tr_r2.toml`, with the locked limits of release
 2.0 and the top's `[frozen]` table of release 1.2's footprint.
 
+Release 2.2 is commit `8f2e1d0`. A clean clone of it, with an empty build folder and an empty home folder, ran `make
+signoff` in 71 minutes, `make signoff-1.2` beside it in 40 and then `make handoff check-views` (run 036): final DEFs
+equal byte for byte to run 035's, SIGNOFF PASS on `track_channel_r2` and `yachats_tr_r2` with the lock and records
+compared, every own check and the handoff reset bench passing, releases 1.0 to 1.2 rebuilt as released, and all 8 view
+checks passing. The commits after it change only documents. To rebuild release 2.2, clone that commit and run `make
+signoff`, `make signoff-1.2` and `make handoff check-views`.
+
 Release 2.1's ECO stage (`flow/eco21`, `eco/eco21.mk`), its patches (`eco/release-2.1`) and its configurations
 (`signoff/*_eco21.toml`) stay in the tree, outside the build and CI; they run at release 2.1's commit, `a196f86`.
 
@@ -35,8 +42,8 @@ Release 2.1's ECO stage (`flow/eco21`, `eco/eco21.mk`), its patches (`eco/releas
 | --- | --- | --- | --- |
 | `prior_ready` at `srst_n` | 0 from the assertion, no word taken at the next dclk edge | `make handoff-reset`: 0 3 ps after each of 12 assertions and at every later edge; release 2.1's handoff fails it (23 failures) | 035 |
 | dclk pins at `srst_n` | their registers' inputs change only at sclk edges | the word at each dclk edge up to the next after the assertion equals a run without reset for six points of a dclk period on both phases; release 2.1's handoff fails it at three points | 035 |
-| Partition sign-off | SIGNOFF PASS | PASS: setup +0.542 ns slow, hold +0.127 ns fast, IR drop 0.047% | 035 |
-| Top sign-off | SIGNOFF PASS | PASS: setup +0.043 ns slow, hold +0.135 ns fast, DRC and LVS clean, IR drop 0.253%; the reset's new paths at +2.12 ns or more (setup) and +0.47 ns (hold) | 035 |
+| Partition sign-off | SIGNOFF PASS | PASS: setup +0.542 ns slow, hold +0.127 ns fast, IR drop 0.047% | 035, 036 |
+| Top sign-off | SIGNOFF PASS | PASS: setup +0.043 ns slow, hold +0.135 ns fast, DRC and LVS clean, IR drop 0.253%; the reset's new paths at +2.12 ns or more (setup) and +0.47 ns (hold) | 035, 036 |
 | Power at the workload, typical corner | 78.0 mW at the top, 14.5 mW in the partition | 69.33 mW; 13.77 mW | 035 |
 | Bench at both levels | 985 soft outputs per 1,000 cycles, a pass in 6,200 cycles, latency 36 | 990, 6,176 cycles, latency 34 and 33, 93.1% of pass outputs aligned, on RTL and gates | 035 |
 | The erasure's code | `000000` is never a detected output | bench run `erasures`: no detected `000000`, 121 and 50 floored outputs | 035 |
@@ -45,7 +52,7 @@ Release 2.1's ECO stage (`flow/eco21`, `eco/eco21.mk`), its patches (`eco/releas
 | Hold buffers | under 8% of cell area at each level | 0.77% and 2.06% | 035 |
 | Starting utilization | 58% and 52% | 58.5%; 55.4% at the top, not met (listed) | 035 |
 | Deliberate faults | each caught by a bench run | `make faults`: 21 of 21 caught | 035 |
-| Hand-off views | `make handoff check-views` | 8 of 8 view checks PASS | 035 |
+| Hand-off views | `make handoff check-views` | 8 of 8 view checks PASS | 035, 036 |
 
 ## Open
 
