@@ -302,12 +302,14 @@ Release 2.2 replaces release 2.1 in place. Both levels are laid out again from R
 floorplan, with release 1.2's ports, pin shapes, pin order and die outline, which the top's sign-off checks against
 the footprint DEF as before. Every mask changes. Soft codes, latency, valid bits and registers are release 2.1's.
 
-Only an ``srst_n`` asserted alone, during a pass with priors, behaves differently. ``prior_ready`` now falls with the
-assertion, so the decoder's word at the next dclk edge is not taken. The registers that feed ``rt_valid``,
-``rt_data`` and ``prior_ready`` take the reset on an sclk edge, so those pins no longer change inside the sampling
-window of a dclk edge when the reset is asserted there. The word registered at the first dclk edge after the assertion
-is either the one that was due, complete, or none, and from the second edge on ``soft_valid`` and ``rt_valid`` are 0, as the ports and
-registers document gives in its Resets table. A decoder that samples these pins without a synchronizer relies on this.
+Only an ``srst_n`` asserted alone, during a pass with priors, behaves differently. The registers that feed ``rt_valid``
+and ``rt_data`` take the reset on an sclk edge, so those pins, like the soft outputs, change only at dclk edges when the
+reset is asserted. ``prior_ready`` falls with the assertion itself, at any point of a dclk cycle, so the decoder must
+treat that fall as asynchronous, and the decoder's word at the next dclk edge is not taken. The word offered at that
+edge is lost with the pass either way. The word registered at the first dclk edge after the assertion is either the one
+that was due, complete, or none, and from the second edge on ``soft_valid`` and ``rt_valid`` are 0, as the ports and
+registers document gives in its Resets table. A decoder that samples ``rt_valid`` and ``rt_data`` without a synchronizer
+relies on this.
 
 Timing and power at the top are those of run 035: setup +0.043 ns at the slow corner, hold +0.135 ns at the fast
 corner, 69.33 mW at the workload at the typical corner (release 2.1: +0.070 ns, +0.116 ns, 69.29 mW). The supply

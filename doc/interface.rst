@@ -502,10 +502,10 @@ Resets
        pair registers. Queued requests are lost. After the reset each partition's datapath clock gate stays closed until
        the track's first sample, so ``PHASE`` and ``SYMBOLS`` read 0 until then.
      - ``smp_valid`` ignored; ``soft_valid`` and ``rt_valid`` 0 from the second dclk edge after the assertion;
-       ``prior_ready`` 0 from the assertion; a ring access to this node that overlaps the reset, from the end of its
-       request frame to the start of its response, is answered with status 1; a reset that starts less than two rclk
-       cycles before the response, or ends less than four rclk cycles before the end of the request frame, may give
-       either status.
+       ``prior_ready`` 0 from the assertion, at any point of a dclk cycle; a ring access to this node that overlaps the
+       reset, from the end of its request frame to the start of its response, is answered with status 1; a reset that
+       starts less than two rclk cycles before the response, or ends less than four rclk cycles before the end of the
+       request frame, may give either status.
    * - ``drst_n``
      - Resets the dclk registers (soft and re-timing output registers, prior input register, ``prior_ready``). A pass
        in progress ends early with bit 12; the live tracks run on.

@@ -730,9 +730,10 @@ decoder's pins could then take a word made of old and cleared bits. The rule cov
 register of the other domain through logic, not only those that feed it directly: on the sclk side the pair registers,
 the held re-timing word, the engine's ``rt_word``, ``rt_word_valid``, ``prior_enable`` and ``prior_wanted`` and the
 FIFO's ``space``, and on the dclk side the prior input register and the toggle. A gated register takes a synchronous
-reset only on an edge that its gate passes, so the engine's control gate is open while the sclk reset is asserted.
-``prior_ready`` is cleared at once by either domain's synchronized reset, so that no word is taken by a FIFO that is
-in reset. The sclk reset is released on an sclk edge, which a dclk edge can share, and that release is timed.
+reset only on an edge that its gate passes, so the engine's control gate is open while the sclk reset is asserted, which
+costs its clock power only then. ``prior_ready`` is cleared at once by either domain's synchronized reset, so that no
+word is taken by a FIFO that is in reset. The sclk reset is released on an sclk edge, which a dclk edge can share, and
+that release is timed.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -1568,27 +1569,6 @@ cell is needed.
 **Views.** The partition's pins and obstructions are unchanged, so its LEF abstract is the same apart from the order
 of its pins. Its Liberty views change in the wire loads of the changed nets only. The top's ECO is made with the views
 of the ECO'd partition.
-
-Release 2.2
------------
-
-Release 2.2 mends the handoff's reset. Up to release 2.1, ``srst_n`` asserted alone during a pass with priors left
-``prior_ready`` high up to the next dclk edge, so the decoder's word was taken into a FIFO in reset, and the engine's
-``rt_word``, ``rt_word_valid``, ``prior_enable`` and ``prior_wanted`` and the FIFO's ``space`` were cleared at once by
-the sclk reset while they fed ``rt_valid``, ``rt_data`` and ``prior_ready`` through logic. An assertion inside the
-setup and hold window of a dclk edge, about 0.2 ns of the 14.284 ns period, could leave those pins metastable, or
-``rt_valid`` high with a word of old and cleared bits. Neither zero-delay simulation nor timing analysis shows this,
-and sign-off's crossing check does not judge reset crossings.
-
-Those five registers now reset synchronously, as Handoff to dclk requires, and ``prior_ready`` is cleared by either
-reset. A synchronously reset register keeps its value up to the first sclk edge after the assertion, so a word that
-the engine completes in that cycle still reaches ``rt_data`` at the next dclk edge, and ``soft_valid`` and ``rt_valid``
-are 0 from the second dclk edge after the assertion, as before. The engine's control gate is held open during the
-reset, which costs its clock power only while ``srst_n`` is asserted.
-
-The tree now holds release 2.1's changes as source, and release 2.2 lays both levels out again from RTL, in release
-2.0's outline, footprint and floorplan, with the same flow. Release 2.1's patches, its ECO stage and its sign-off
-configurations stay in the tree outside the build, and run at release 2.1's commit.
 
 Verification
 ------------

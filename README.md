@@ -7,11 +7,11 @@ fails on a segment, a shared re-timing engine reruns it from a 6,144-sample buff
 included. The design is four hardened copies of the partition `track_channel` under the top `yachats_tr`, which holds
 the twelve sample-buffer SRAMs, the re-timing engine, the handoff to the decoder clock and the register ring.
 
-The current release is 2.2. It mends the handoff's reset: an `srst_n` asserted alone during a re-timing pass with
-priors no longer lets `prior_ready` take a word after the assertion, and the registers that feed the decoder's dclk
-pins take that reset on an sclk edge, so the pins never change inside a dclk edge's sampling window. Release 2.2
-holds release 2.1's erasure code, now in the RTL itself, and lays both levels out again from RTL in release 2.0's
-outline and floorplan. Releases 1.0 to 2.1 are described in `doc/releases.rst`.
+The current release is 2.2. It mends the handoff's reset: an `srst_n` asserted alone during a re-timing pass with priors
+no longer lets `prior_ready` take a word after the assertion, and the registers that feed `rt_valid` and `rt_data` take
+that reset on an sclk edge, so those pins change only at dclk edges, while `prior_ready` falls with the assertion
+itself. Release 2.2 holds release 2.1's erasure code, now in the RTL itself, and lays both levels out again from RTL in
+release 2.0's outline and floorplan. Releases 1.0 to 2.1 are described in `doc/releases.rst`.
 
 ![yachats_tr release 2.2](doc/images/yachats_tr_routed.png)
 
@@ -21,12 +21,12 @@ the logic in the east column, the spare cells in cyan and the clock gates in whi
 
 ## Release 2.2
 
-The plan (`doc/plan.rst`, Handoff to dclk and Release 2.2) gives the rule and the registers that it now covers, and
-the ports and registers document (`doc/interface.rst`, Resets) the ports while `srst_n` is asserted. The RTL holds
-release 2.1's patches and the repair; the top's bench is the locked one, and the repair has a bench of its own beside
-it, `tb/handoff_reset_tb.sv`, which `make handoff-reset` runs on the RTL and on release 2.1's handoff, where it must
-fail. Sign-off: `signoff/track_channel_r2.toml` and `signoff/yachats_tr_r2.toml`, with the locked limits of release
-2.0 and the top's `[frozen]` table of release 1.2's footprint.
+The plan (`doc/plan.rst`, Handoff to dclk) gives the rule and the registers that it covers, and the ports and registers
+document (`doc/interface.rst`, Resets) the ports while `srst_n` is asserted. The RTL holds release 2.1's patches and the
+repair; the top's bench is the locked one, and the repair has a bench of its own beside it, `tb/handoff_reset_tb.sv`,
+which `make handoff-reset` runs on the RTL and on release 2.1's handoff, where it must fail. Sign-off:
+`signoff/track_channel_r2.toml` and `signoff/yachats_tr_r2.toml`, with the locked limits of release 2.0 and the top's
+`[frozen]` table of release 1.2's footprint.
 
 Release 2.2 is commit `8f2e1d0`. A clean clone of it, with an empty build folder and an empty home folder, ran `make
 signoff` in 71 minutes, `make signoff-1.2` beside it in 40 and then `make handoff check-views` (run 036): final DEFs
